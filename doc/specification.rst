@@ -1,0 +1,397 @@
+Specification
+=============
+
+The reconfigurable dataflow compute cluster is one of 32 on a training
+accelerator. Eight identical compute-and-memory tiles stand in two rows of
+four and pass data over a switched network with credits on every hop. Below
+them a strip of shared logic holds four stream ports, a 16-entry coalescer and
+a 256-bit AXI4 master, a 32-bit AXI4-Lite slave, the configuration loader and
+the test controller. The design follows Plasticine ("Plasticine: A
+Reconfigurable Architecture for Parallel Patterns", ISCA 2017, Sections 3 and
+4) in its product form ("Plasticine retrospective", Section III), with BF16
+lanes, per-hop credits and parallel configuration load. It is built in ASAP7
+for 900 MHz at SS, 0.63 V, 100 C.
+
+Ports, registers and the configuration map are in the interface document.
+
+Levels and parameters
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - tile
+     - ``rdc_tile``
+     - switch box, compute unit, memory unit with eight ``fakeram7_256x32``
+       behind ``sram_256x32``, configuration registers
+   * - cluster
+     - ``rdc_cluster``
+     - eight ``rdc_tile`` (one hardened layout placed eight times, all R0)
+       and the shared logic
+
+``LANES`` in ``rdc_pkg`` is 2 (the architecture allows 1 to 3). Peak
+throughput is 8 x ``LANES`` = 16 lane operations per cycle, where a lane
+operation is one BF16 multiply with its FP32 accumulate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - used by
+   * - ``clk``
+     - port ``clk``
+     - 1.111 ns
+     - tiles, stream ports, coalescer, AXI4 master, loader, links
+   * - ``clk_ctrl``
+     - ``clk`` divided by 2 in the shared logic
+     - 2.222 ns
+     - AXI4-Lite slave and its registers
+   * - ``test_clk``
+     - port ``test_clk``, asynchronous to ``clk``
+     - 10 ns
+     - test controller
+   * - ``shift_phase0`` to ``shift_phase3``
+     - Johnson counter on ``test_clk``
+     - 40 ns
+     - every register in the shift and capture modes
+
+``clk_ctrl`` comes from a divider register behind the clock-divider wrapper.
+It toggles on every rising edge of ``clk`` and is never held. In the cycle in
+which the control-domain reset is released it is loaded with 0, which can
+lengthen a low half of ``clk_ctrl`` but never shortens one. Paths between
+``clk`` and ``clk_ctrl`` registers are synchronous and are timed as such.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk``, ``clk_ctrl``
+   * - ``shift``
+     - 1
+     - 1
+     - ``test_clk``, ``shift_phase0`` to ``shift_phase3``
+   * - ``capture``
+     - 1
+     - 0
+     - ``test_clk``, ``shift_phase0`` to ``shift_phase3``
+
+Resets
+------
+
+``rst_n`` resets the core domain: tiles, stream ports, coalescer, loader and
+the link ``up`` logic. ``lite_rst_n`` resets the control domain: the
+AXI4-Lite slave and its registers. Both pass a two-register synchronizer on
+``clk`` and are then used synchronously, because ASAP7 scan flip-flops have
+no asynchronous reset. The control registers are reset from the ``clk``-side
+reset stretched by two ``clk_ctrl`` cycles after the divider load, so they
+see clock edges while in reset. Hold ``lite_rst_n`` low for at least 3
+``clk_ctrl`` cycles.
+
+The AXI4 master's port stage (its output registers, the outstanding counts
+and the list of owed write beats) is reset only while both synchronized
+resets are asserted together. The interconnect must be idle or in reset at
+that time. A reset of either domain alone leaves the port stage running, so
+the counts stay right for the interconnect, which is not reset with the
+cluster.
+
+Core reset alone (``rst_n``)
+   Tiles, stream ports, coalescer and loader return to their reset state,
+   ``config_run`` falls, and every tile must be configured again. The link
+   ports go down (``up`` low) during the reset and for 8 cycles after. The
+   AXI4-Lite registers keep their values and STATUS shows ``core_reset``.
+   The port stage keeps every request that the interconnect has not yet
+   accepted, with its payload, until it is accepted. It then sends every
+   owed write beat with WSTRB 0, ending each burst with WLAST from the list
+   of owed burst lengths, and accepts and drops every outstanding read and
+   write response. STATUS shows ``quiesce`` meanwhile. Only when nothing is
+   outstanding or owed does it take new requests from streams, loader or
+   coalescer.
+
+Control reset alone (``lite_rst_n``)
+   The AXI4-Lite slave and every control register return to reset values.
+   The slave accepts no transfer during the reset and for two ``clk_ctrl``
+   cycles after. A loader run or stream channel already started keeps its
+   own copy of its settings and finishes. ``config_run`` is unchanged, so
+   tiles keep running.
+
+Links and credits
+-----------------
+
+Every switch port, inside the cluster and across its edge, carries the
+vector, scalar and control networks in each direction (interface, Link
+signals).
+
+- A sender keeps a credit count of 0 to 4 for each network and sends only
+  while it is above zero.
+- A receiver has a 4-entry input FIFO for each network. An empty FIFO is
+  bypassed, so a flit moves from one output register to the next in one
+  cycle.
+- A receiver pulses its credit wire from a register, in the cycle after an
+  entry leaves (or a bypassed flit moves on). The sender adds the credit at
+  the end of that cycle, so it can use it two cycles after the pop. A credit
+  therefore returns at most 4 cycles after its flit was sent, and 4 entries
+  sustain one flit per cycle.
+- Each side drives ``up`` from a register. It holds ``up`` low while it is in
+  reset and for 8 cycles after. In a cycle where its own or its peer's
+  ``up`` is low, a side empties its input FIFOs, drops arriving flits and
+  credits, and holds its credits at zero. A sender loads 4 credits in the
+  first cycle where both ``up`` wires are high.
+- Flits in flight when a link goes down are lost. Software must restart the
+  streams on both sides of a link that went down.
+
+The switch's local port obeys the same rules toward the compute unit's
+operand FIFOs and the local vector FIFO of the memory unit write port; the
+local port is up whenever the tile is out of reset.
+
+Tile
+----
+
+Switch box
+~~~~~~~~~~
+
+Five ports (north, east, south, west, local) carry the three networks. The
+configuration gives each output of each network a source port or none. A hop
+is one cycle: route select, credit check and output register. An input moves
+when every output that selects it holds a credit; it then enters all of them
+at once. The local output's scalar network feeds the compute unit's scalar
+operand FIFO, and its vector network feeds the compute unit's vector operand
+FIFO or the memory unit's write port. The local input takes the compute
+unit's result queue on the vector or the scalar network, the memory unit's
+read-return queue on the vector network, and the memory unit's buffer-ready
+tokens on the control network, as configured.
+
+Compute unit
+~~~~~~~~~~~~
+
+``LANES`` lanes of 32 bits. Operand A comes from the memory unit's
+read-return queue or from the vector operand FIFO. Operand B comes from the
+scalar operand FIFO (broadcast to every lane) or the vector operand FIFO.
+Both FIFOs hold 4 entries. Results enter a 12-entry result queue, which
+drains into the switch's local input.
+
+The unit fires when it is enabled, ``config_run`` is high, both operands are
+present, and, if the firing makes a result, the result queue has room for
+every result in flight. The unit counts that room itself (12 minus queued
+minus in-flight results), so an accumulation of any length never waits for a
+credit and the pipeline never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - operand select, integer ALU, BF16 mantissa multiply and exponent add
+   * - 2
+     - product normalized to FP32, which is exact
+   * - 3
+     - FP32 add, align and add
+   * - 4
+     - FP32 add, normalize and round, partial-sum write
+   * - 5, 6
+     - each lane's two partial sums added (FP32, two stages)
+   * - 7, 8
+     - cross-lane reduction (one level for 2 lanes, two for 3) and lane shift
+   * - last
+     - result queue write
+
+Number formats
+   BF16 is the upper half of an FP32 number: sign, 8 exponent bits, 7
+   fraction bits. A BF16 operand is bits [15:0] of a lane word; bits [31:16]
+   are ignored. Subnormal inputs and results are flushed to zero of the same
+   sign. Exponent overflow gives infinity. A NaN input, infinity times zero,
+   and the sum of infinities of opposite sign give the canonical NaN
+   0x7FC00000.
+
+Multiply
+   The product of two BF16 numbers has at most 16 significant bits and is
+   exact in FP32. A product whose exponent falls below the normal range is
+   flushed to zero.
+
+Add
+   FP32 addition rounds to nearest, ties to even, then flushes a subnormal
+   result to zero. The sum of two zeros is -0 only if both are -0; an exact
+   zero sum of nonzero operands is +0.
+
+Accumulate (FMAC)
+   Each lane keeps two partial sums, because the FP32 add takes two cycles.
+   Product *k* of an accumulation (from 0) is added to partial sum *k* mod 2.
+   The first product of each partial sum is added to +0. At the end of the
+   accumulation the lane result is partial sum 0 plus partial sum 1 (partial
+   sum 1 is +0 when the count is 1). With ``reduce``, the lanes' results are
+   added as lane 0 + lane 1 for two lanes, and (lane 0 + lane 1) + lane 2
+   for three. Stage 5 and the reduction stages are separate adders, so the
+   next accumulation starts in the cycle after the last product of the
+   previous one.
+
+The reference model (``model/rdc_model.py``) fixes the order of every
+addition, and the testbench compares every result with it bit for bit.
+
+Memory unit
+~~~~~~~~~~~
+
+Eight single-port 256 x 32 SRAMs form 4 banks by 2 buffers, 4 KB per buffer.
+The write address generator fills one buffer while the read address
+generator reads the other, so one ``LANES``-wide read and one write happen in
+every cycle without conflict.
+
+Banking maps a buffer word address *w* to a bank and a row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - banking
+     - bank
+     - row
+     - capacity
+   * - linear
+     - *w* mod 4
+     - *w* div 4
+     - 1,024 words
+   * - strided
+     - *w* mod 4
+     - *w* div 4
+     - 1,024 words
+   * - duplicated, lane 0
+     - *w* mod 2
+     - *w* div 2
+     - 512 words
+   * - duplicated, lane 1
+     - 2 + (*w* mod 2)
+     - *w* div 2
+     - 512 words
+
+Linear banking puts lane *i* at address + *i*. Strided banking puts it at
+address + *i* x ``lane_stride``; the lanes fall in distinct banks exactly
+when ``lane_stride`` mod 4 is 1, 2 or 3 for two lanes (1 or 3 for three
+lanes). Duplicated banking writes every word to both copies, so any two words
+can be read in one cycle; it is defined for ``LANES`` = 2. If two lanes of
+one access map to one bank, the bank is addressed by the lower lane, and the
+higher lane reads that word or, for a write, is not written.
+
+A buffer becomes readable when a write pass has completed in it, and
+writable again when a read pass has completed in it. The write generator
+starts in buffer 0 and the read generator waits for buffer 0, and each moves
+to the other buffer after every pass. When a buffer becomes readable, the
+memory unit makes a control token whose value is the buffer number.
+
+The read path is the address generator register, bank mapping, the SRAM,
+the read data register at once, the bank crossbar and its output register,
+then the switch output register, so a read reaches the switch within 5
+cycles of its address. The crossbar feeds an 8-entry read-return queue,
+bypassed when empty, whose free entries the read generator counts itself.
+That loop is 6 cycles, so reads sustain one per cycle.
+
+Shared logic
+------------
+
+Stream ports
+~~~~~~~~~~~~
+
+Four stream ports, one per column, are the far side of the south links of
+the lower tiles, with the same credits and ``up`` wires. Each has four
+channels (interface, Register map): vector load, scalar load, vector store
+and scalar store. A load channel reads the beats that its counters give and
+sends them to the tile, as ``256 / VEC_BITS`` vector flits (rounded down) or
+8 scalar flits per beat, the lowest bits first. A store channel packs the
+flits that the tile sends on its network into beats in the same order and
+writes them. A channel is busy from ``start`` until its last flit has been
+sent (load) or its last write response has arrived (store).
+
+A load channel issues a read only when its buffer has room for the whole
+burst, and a store channel issues a write address only when all the burst's
+data is in its buffer. So no burst can hold the AXI4 data channels while a
+tile waits for another stream. Each channel buffers 2 beats, so bursts are
+1 or 2 beats long.
+
+In gather mode the scalar load channel of a port takes element indices from
+the scalar flits that the tile sends to the port (the scalar store channel is
+then idle), reads the word at ``base + 4 x index`` through the coalescer, and
+sends the words back on the scalar network in request order.
+
+Coalescer
+~~~~~~~~~
+
+Sixteen entries, each holding one 32-byte line address, its data once it has
+arrived, and the count of requests waiting on it. The coalescer looks up a
+request in one stage and allocates in the next. A request that matches a
+live entry joins it. Otherwise it takes a free entry and issues a single-beat
+line fill with ID 9. The allocate stage sees an entry allocated by the
+request just ahead (back-to-back requests to one line join one entry), and
+sees an entry that frees in the lookup's cycle as free (the request then
+allocates anew). An entry frees when its data has arrived and its last
+waiting request has been answered. With all 16 entries live, a new line
+waits. Each stream port keeps its gathers in request order in a 16-entry
+queue of entry numbers and word offsets.
+
+AXI4 master
+~~~~~~~~~~~
+
+Requests from the 8 load channels, the loader and the coalescer share the
+read address channel, and the 8 store channels share the write address and
+data channels, in round-robin order. Write data follows write addresses in
+order. The port stage holds each request in its output register until
+accepted, under the reset described in Resets.
+
+AXI4-Lite slave and loader
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave runs on ``clk_ctrl`` and holds the control, status, loader and
+stream registers. The loader runs on ``clk``. On ``load_start`` it lowers
+``config_run``, reads ``LOAD_COUNT`` beats from ``LOAD_ADDR`` in bursts of up
+to 16, and writes beat *a* to configuration address *a* of every tile, the
+word for tile *t* in bits [32t+31:32t]. One cycle after the last write it
+raises ``config_run``. ``s_axil_phase`` is a registered output on ``clk``
+that is high in the ``clk`` cycles that begin with a rising edge of
+``clk_ctrl``.
+
+Test controller
+~~~~~~~~~~~~~~~
+
+A 2-bit Johnson counter on ``test_clk`` makes the four shift phases, each
+with a 40 ns period and 50% duty, 10 ns apart: ``shift_phase0`` to
+``shift_phase3`` rise at ``test_clk`` edges 0, 1, 2 and 3 of each group of
+four. The counter is held in reset while ``test_mode`` is low. Clock
+multiplexers behind a wrapper select ``shift_phase`` *c* for the tiles of
+column *c*, and ``shift_phase0`` for the shared logic, while ``test_mode`` is
+high.
+
+``scan_en`` is sampled on the falling edge of ``test_clk`` that lies between
+the rising edges of ``shift_phase3`` and ``shift_phase0``, and the sampled
+value drives every register's scan enable. A change of ``scan_en`` therefore
+takes effect for all four columns at the same point of the shift cycle.
+The tester changes ``scan_en`` at least 2 ns before that falling edge.
+
+Workload
+--------
+
+The sustained matrix multiply computes C = A x B in BF16 with FP32 results.
+The tiles of column *c* share a block of B columns, K x ``LANES``, which the
+vector load channel of stream port *c* multicasts into both tiles' write
+buffers. A rows for the lower tiles enter at column 0 and flow east along the
+lower row on the scalar network; those for the upper tiles enter at column 3,
+turn north and flow west. Each lane multiplies the broadcast A element by its
+own B element, read from the memory unit straight into operand A. The next B
+block loads while the current one is read. The upper tiles' results go south
+on the vector network, through the lower tile's north input to its south
+output, and the lower tiles' results go south on the scalar network, so no
+switch output of any network needs two sources.
+
+The bench run ``+test=workload`` counts lane operations over the cycles from
+the first read request to the last write response and prints ``FIGURE
+lane_ops_per_cycle`` and ``FIGURE lanes``. It must reach 7/8 of 8 x
+``LANES``.

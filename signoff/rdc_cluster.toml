@@ -1,0 +1,34 @@
+include = "signoff/rdc_cluster.limits.toml"
+design = "designs/rdc_cluster.json"
+
+[files]
+synth = "build/rdc_cluster/1_synth/rdc_cluster.v"
+odb = "build/rdc_cluster/final/rdc_cluster.odb"
+gds = "build/rdc_cluster/final/rdc_cluster.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rdc_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdc_cluster.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rdc_cluster.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "rdc_tile"
+lef = "build/rdc_tile/views/rdc_tile.lef"
+gds = "build/rdc_tile/final/rdc_tile.gds"
+lib = { slow = "build/rdc_tile/views/rdc_tile_slow.lib", fast = "build/rdc_tile/views/rdc_tile_fast.lib", typical = "build/rdc_tile/views/rdc_tile_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after placement"

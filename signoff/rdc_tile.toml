@@ -1,0 +1,54 @@
+include = "signoff/rdc_tile.limits.toml"
+design = "designs/rdc_tile.json"
+
+[files]
+synth = "build/rdc_tile/1_synth/rdc_tile.v"
+odb = "build/rdc_tile/final/rdc_tile.odb"
+gds = "build/rdc_tile/final/rdc_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rdc_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdc_tile.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rdc_tile.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after placement"
+
+# Tile link ports: 640 ps outside the tile each way, from the cluster's budget
+[[timing.port]]
+name = ["north_*", "east_*", "south_*", "west_*"]
+modes = ["func"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Configuration, reset and scan-enable ports: driven from registers in the strip
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -33,7 +33,8 @@ $(MODELS:%=run-%): run-%: $(BUILD)/%
 	if [ $$status -eq 124 ]; then \
 	  echo "model $*: FAIL, stopped after $(TIME_LIMIT) s"; exit 1; \
 	elif [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/$*.log; then \
-	  grep -E "failed|not hit|^[[:space:]]+[a-z].*$$" $(BUILD)/$*.log | head -5; \
+	  grep -A2 "error trace for the error" $(BUILD)/$*.log | tail -1; \
+	  grep "not hit" $(BUILD)/$*.log; \
 	  echo "model $*: FAIL (log in $(BUILD)/$*.log)"; exit 1; \
 	else \
 	  echo "model $*: PASS in $$seconds s"; \

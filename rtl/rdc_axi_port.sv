@@ -1,0 +1,254 @@
+// AXI4 master port stage
+
+module rdc_axi_port
+  import rdc_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       port_reset,
+  input  logic                       core_reset,
+
+  input  logic                       read_valid,
+  input  logic [AXI_ID_BITS-1:0]     read_id,
+  input  logic [AXI_ADDR_BITS-1:0]   read_address,
+  input  logic [7:0]                 read_length,
+  output logic                       read_ready,
+
+  input  logic                       write_valid,
+  input  logic [AXI_ID_BITS-1:0]     write_id,
+  input  logic [AXI_ADDR_BITS-1:0]   write_address,
+  input  logic [7:0]                 write_length,
+  output logic                       write_ready,
+  output logic [AXI_ID_BITS-1:0]     data_id,
+  output logic                       data_take,
+  input  logic [AXI_DATA_BITS-1:0]   data,
+  input  logic [AXI_DATA_BITS/8-1:0] strobe,
+
+  output logic                       beat_valid,
+  output logic [AXI_ID_BITS-1:0]     beat_id,
+  output logic [AXI_DATA_BITS-1:0]   beat_data,
+  output logic                       response_valid,
+  output logic [AXI_ID_BITS-1:0]     response_id,
+
+  output logic                       quiesce,
+  output logic                       read_error,
+  output logic                       write_error,
+
+  output logic [AXI_ID_BITS-1:0]     m_axi_awid,
+  output logic [AXI_ADDR_BITS-1:0]   m_axi_awaddr,
+  output logic [7:0]                 m_axi_awlen,
+  output logic [2:0]                 m_axi_awsize,
+  output logic [1:0]                 m_axi_awburst,
+  output logic                       m_axi_awvalid,
+  input  logic                       m_axi_awready,
+  output logic [AXI_DATA_BITS-1:0]   m_axi_wdata,
+  output logic [AXI_DATA_BITS/8-1:0] m_axi_wstrb,
+  output logic                       m_axi_wlast,
+  output logic                       m_axi_wvalid,
+  input  logic                       m_axi_wready,
+  input  logic [AXI_ID_BITS-1:0]     m_axi_bid,
+  input  logic [1:0]                 m_axi_bresp,
+  input  logic                       m_axi_bvalid,
+  output logic                       m_axi_bready,
+  output logic [AXI_ID_BITS-1:0]     m_axi_arid,
+  output logic [AXI_ADDR_BITS-1:0]   m_axi_araddr,
+  output logic [7:0]                 m_axi_arlen,
+  output logic [2:0]                 m_axi_arsize,
+  output logic [1:0]                 m_axi_arburst,
+  output logic                       m_axi_arvalid,
+  input  logic                       m_axi_arready,
+  input  logic [AXI_ID_BITS-1:0]     m_axi_rid,
+  input  logic [AXI_DATA_BITS-1:0]   m_axi_rdata,
+  input  logic [1:0]                 m_axi_rresp,
+  input  logic                       m_axi_rlast,
+  input  logic                       m_axi_rvalid,
+  output logic                       m_axi_rready
+);
+
+  localparam int OWED_DEPTH = 4;
+
+  // Owed write bursts in address order
+  logic [AXI_ID_BITS-1:0] owed_id [OWED_DEPTH];
+  logic [7:0] owed_length [OWED_DEPTH];
+  logic [1:0] owed_head;
+  logic [1:0] owed_tail;
+  logic [2:0] owed_count;
+  logic [7:0] head_beat;
+
+  logic [7:0] reads_outstanding;
+  logic [7:0] writes_outstanding;
+
+  logic r_valid;
+  logic [AXI_ID_BITS-1:0] r_id;
+  logic [1:0] r_resp;
+  logic r_last;
+  logic b_valid;
+  logic [AXI_ID_BITS-1:0] b_id;
+  logic [1:0] b_resp;
+
+  logic draining;
+  logic read_take;
+  logic write_take;
+  logic w_load;
+  logic w_last_beat;
+  logic idle;
+
+  assign m_axi_arsize = 3'd5;
+  assign m_axi_arburst = 2'd1;
+  assign m_axi_awsize = 3'd5;
+  assign m_axi_awburst = 2'd1;
+
+  // Drop new work until everything owed from before the core reset is settled
+  assign draining = core_reset || quiesce;
+
+  assign idle = !m_axi_arvalid && !m_axi_awvalid && !m_axi_wvalid
+             && (owed_count == 3'd0) && (reads_outstanding == 8'd0)
+             && (writes_outstanding == 8'd0) && !r_valid && !b_valid;
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      quiesce <= 1'b0;
+    end else if (core_reset) begin
+      quiesce <= 1'b1;
+    end else if (idle) begin
+      quiesce <= 1'b0;
+    end
+  end
+
+  // Read address
+  assign read_ready = !draining && (!m_axi_arvalid || m_axi_arready) && (reads_outstanding != 8'hFF);
+  assign read_take = read_valid && read_ready;
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      m_axi_arvalid <= 1'b0;
+    end else if (read_take) begin
+      m_axi_arvalid <= 1'b1;
+    end else if (m_axi_arready) begin
+      m_axi_arvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_take) begin
+      m_axi_arid <= read_id;
+      m_axi_araddr <= read_address;
+      m_axi_arlen <= read_length;
+    end
+  end
+
+  // Write address, recording each burst length for WLAST
+  assign write_ready = !draining && (!m_axi_awvalid || m_axi_awready)
+                    && (owed_count != 3'(OWED_DEPTH)) && (writes_outstanding != 8'hFF);
+  assign write_take = write_valid && write_ready;
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      m_axi_awvalid <= 1'b0;
+    end else if (write_take) begin
+      m_axi_awvalid <= 1'b1;
+    end else if (m_axi_awready) begin
+      m_axi_awvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_take) begin
+      m_axi_awid <= write_id;
+      m_axi_awaddr <= write_address;
+      m_axi_awlen <= write_length;
+      owed_id[owed_tail] <= write_id;
+      owed_length[owed_tail] <= write_length;
+    end
+  end
+
+  // Write data, with WSTRB 0 for beats owed from before a core reset
+  assign w_load = (owed_count != 3'd0) && (!m_axi_wvalid || m_axi_wready);
+  assign w_last_beat = head_beat == owed_length[owed_head];
+  assign data_id = owed_id[owed_head];
+  assign data_take = w_load && !draining;
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      m_axi_wvalid <= 1'b0;
+    end else if (w_load) begin
+      m_axi_wvalid <= 1'b1;
+    end else if (m_axi_wready) begin
+      m_axi_wvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_load) begin
+      m_axi_wdata <= data;
+      m_axi_wstrb <= draining ? '0 : strobe;
+      m_axi_wlast <= w_last_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      owed_head <= 2'd0;
+      owed_tail <= 2'd0;
+      owed_count <= 3'd0;
+      head_beat <= 8'd0;
+    end else begin
+      if (write_take) begin
+        owed_tail <= owed_tail + 2'd1;
+      end
+      if (w_load) begin
+        head_beat <= w_last_beat ? 8'd0 : head_beat + 8'd1;
+      end
+      if (w_load && w_last_beat) begin
+        owed_head <= owed_head + 2'd1;
+      end
+      owed_count <= owed_count + 3'(write_take) - 3'(w_load && w_last_beat);
+    end
+  end
+
+  // Register read data and write responses before use
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      m_axi_rready <= 1'b0;
+      m_axi_bready <= 1'b0;
+      r_valid <= 1'b0;
+      b_valid <= 1'b0;
+    end else begin
+      m_axi_rready <= 1'b1;
+      m_axi_bready <= 1'b1;
+      r_valid <= m_axi_rvalid && m_axi_rready;
+      b_valid <= m_axi_bvalid && m_axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_axi_rvalid) begin
+      r_id <= m_axi_rid;
+      r_resp <= m_axi_rresp;
+      r_last <= m_axi_rlast;
+      beat_data <= m_axi_rdata;
+    end
+    if (m_axi_bvalid) begin
+      b_id <= m_axi_bid;
+      b_resp <= m_axi_bresp;
+    end
+  end
+
+  assign beat_valid = r_valid && !draining;
+  assign beat_id = r_id;
+  assign response_valid = b_valid && !draining;
+  assign response_id = b_id;
+  assign read_error = r_valid && (r_resp != 2'd0);
+  assign write_error = b_valid && (b_resp != 2'd0);
+
+  // Count bursts from handshake to last beat or response
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      reads_outstanding <= 8'd0;
+      writes_outstanding <= 8'd0;
+    end else begin
+      reads_outstanding <= reads_outstanding + 8'(m_axi_arvalid && m_axi_arready) - 8'(r_valid && r_last);
+      writes_outstanding <= writes_outstanding + 8'(m_axi_awvalid && m_axi_awready) - 8'(b_valid);
+    end
+  end
+
+endmodule

@@ -1,0 +1,285 @@
+// Gather coalescer
+
+module rdc_coalescer
+  import rdc_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 reset,
+
+  input  logic [STREAM_PORTS-1:0]              request_valid,
+  input  logic [STREAM_PORTS*(AXI_ADDR_BITS-5)-1:0] request_line,
+  input  logic [STREAM_PORTS*3-1:0]            request_offset,
+  output logic [STREAM_PORTS-1:0]              request_taken,
+
+  output logic [STREAM_PORTS-1:0]              push,
+  output logic [3:0]                           push_entry,
+  output logic [2:0]                           push_offset,
+
+  input  logic [STREAM_PORTS-1:0]              head_valid,
+  input  logic [STREAM_PORTS*4-1:0]            head_entry,
+  input  logic [STREAM_PORTS*3-1:0]            head_offset,
+  input  logic [STREAM_PORTS-1:0]              answer_ready,
+  output logic [STREAM_PORTS-1:0]              answered,
+  output logic [31:0]                          answer_data,
+
+  output logic                                 fill_request,
+  output logic [AXI_ADDR_BITS-1:0]             fill_address,
+  input  logic                                 fill_granted,
+  input  logic                                 fill_valid,
+  input  logic [AXI_DATA_BITS-1:0]             fill_data
+);
+
+  localparam int ENTRIES = COALESCER_ENTRIES;
+  localparam int LINE_BITS = AXI_ADDR_BITS - 5;
+  localparam int PORT_BITS = $clog2(STREAM_PORTS);
+
+  // Entry table
+  logic [ENTRIES-1:0] live;
+  logic [ENTRIES-1:0] arrived;
+  logic [LINE_BITS-1:0] line [ENTRIES];
+  logic [6:0] waiting [ENTRIES];
+  logic [AXI_DATA_BITS-1:0] data [ENTRIES];
+
+  // Pipeline stages
+  logic lookup_valid;
+  logic [PORT_BITS-1:0] lookup_port;
+  logic [LINE_BITS-1:0] lookup_line;
+  logic [2:0] lookup_offset;
+  logic allocate_valid;
+  logic [PORT_BITS-1:0] allocate_port;
+  logic [LINE_BITS-1:0] allocate_line;
+  logic [2:0] allocate_offset;
+  logic [ENTRIES-1:0] allocate_match;
+
+  // Line fills in issue order
+  logic [3:0] fill_order [ENTRIES];
+  logic [4:0] fill_write;
+  logic [4:0] fill_issue;
+  logic [4:0] fill_return;
+
+  logic [STREAM_PORTS-1:0] request_grant;
+  logic [PORT_BITS-1:0] request_index;
+  logic lookup_load;
+
+  logic [STREAM_PORTS-1:0] answer_eligible;
+  logic [STREAM_PORTS-1:0] answer_grant;
+  logic [PORT_BITS-1:0] answer_port;
+  logic answer_any;
+  logic [3:0] answer_entry;
+  logic [2:0] answer_offset;
+  logic [AXI_DATA_BITS-1:0] answer_line;
+  logic [ENTRIES-1:0] answer_onehot;
+
+  logic any_match;
+  logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] first_free;
+  logic allocating;
+  logic stall;
+  logic [ENTRIES-1:0] chosen;
+  logic [3:0] chosen_index;
+  logic [ENTRIES-1:0] joining;
+  logic [ENTRIES-1:0] freeing;
+  logic same_as_ahead;
+  logic [ENTRIES-1:0] lookup_match;
+
+  // Take one request per cycle into the lookup stage
+  rdc_round_robin #(
+    .REQUESTERS(STREAM_PORTS)
+  ) u_request_arbiter (
+    .clk(clk),
+    .reset(reset),
+    .request(request_valid),
+    .advance(lookup_load),
+    .grant(request_grant),
+    .grant_index(request_index)
+  );
+
+  assign lookup_load = !lookup_valid || !stall;
+  assign request_taken = lookup_load ? request_grant : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else if (lookup_load) begin
+      lookup_valid <= request_valid != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_load) begin
+      lookup_port <= request_index;
+      lookup_line <= request_line[request_index*LINE_BITS +: LINE_BITS];
+      lookup_offset <= request_offset[request_index*3 +: 3];
+    end
+  end
+
+  // Answer one head gather per cycle
+  always_comb begin
+    for (int p = 0; p < STREAM_PORTS; p++) begin
+      answer_eligible[p] = head_valid[p] && answer_ready[p] && arrived[head_entry[p*4 +: 4]];
+    end
+  end
+
+  rdc_round_robin #(
+    .REQUESTERS(STREAM_PORTS)
+  ) u_answer_arbiter (
+    .clk(clk),
+    .reset(reset),
+    .request(answer_eligible),
+    .advance(1'b1),
+    .grant(answer_grant),
+    .grant_index(answer_port)
+  );
+
+  assign answered = answer_grant;
+  assign answer_any = answer_eligible != '0;
+  assign answer_entry = head_entry[answer_port*4 +: 4];
+  assign answer_offset = head_offset[answer_port*3 +: 3];
+  assign answer_line = data[answer_entry];
+  assign answer_data = answer_line[answer_offset*32 +: 32];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      answer_onehot[e] = answer_any && (answer_entry == 4'(e));
+    end
+  end
+
+  // Join a live entry or allocate a free one
+  assign any_match = allocate_match != '0;
+  assign free = ~live;
+  assign first_free = free & (~free + 1'b1);
+  assign stall = allocate_valid && !any_match && (free == '0);
+  assign allocating = allocate_valid && !any_match && (free != '0);
+  assign chosen = any_match ? allocate_match : first_free;
+  assign joining = allocate_valid ? allocate_match : '0;
+
+  always_comb begin
+    chosen_index = 4'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (chosen[e]) begin
+        chosen_index = 4'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < STREAM_PORTS; p++) begin
+      push[p] = allocate_valid && !stall && (allocate_port == PORT_BITS'(p));
+    end
+  end
+
+  assign push_entry = chosen_index;
+  assign push_offset = allocate_offset;
+
+  // An entry frees when its data is in and its last waiting gather is answered
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      freeing[e] = live[e] && arrived[e] && (waiting[e] == 7'd1) && answer_onehot[e] && !joining[e];
+    end
+  end
+
+  // Look up with both bypasses: the entry chosen just ahead, and entries freeing now
+  assign same_as_ahead = allocate_valid && !stall && (allocate_line == lookup_line);
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      lookup_match[e] = (live[e] && (line[e] == lookup_line) && !freeing[e])
+                     || (same_as_ahead && chosen[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      allocate_valid <= 1'b0;
+    end else if (!stall) begin
+      allocate_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      allocate_port <= lookup_port;
+      allocate_line <= lookup_line;
+      allocate_offset <= lookup_offset;
+      allocate_match <= lookup_valid ? lookup_match : '0;
+    end
+  end
+
+  // Update the entry table
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      live <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (freeing[e]) begin
+          live[e] <= 1'b0;
+        end
+        if (allocating && first_free[e]) begin
+          live[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (allocating && first_free[e]) begin
+        line[e] <= allocate_line;
+        arrived[e] <= 1'b0;
+        waiting[e] <= 7'd1;
+      end else begin
+        waiting[e] <= waiting[e] + 7'(joining[e]) - 7'(answer_onehot[e]);
+        if (fill_valid && fill_order[fill_return[3:0]] == 4'(e)) begin
+          arrived[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (fill_valid && fill_order[fill_return[3:0]] == 4'(e)) begin
+        data[e] <= fill_data;
+      end
+    end
+  end
+
+  // Pipeline checks
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ((joining & ~live) == '0);
+      assert ((allocate_match & (allocate_match - 1'b1)) == '0);
+      assert (!fill_valid || fill_return != fill_issue);
+      assert (!fill_valid || (live[fill_order[fill_return[3:0]]] && !arrived[fill_order[fill_return[3:0]]]));
+    end
+  end
+
+  // Issue one single-beat fill for each allocated entry
+  assign fill_request = fill_issue != fill_write;
+  assign fill_address = {line[fill_order[fill_issue[3:0]]], 5'd0};
+
+  always_ff @(posedge clk) begin
+    if (allocating) begin
+      fill_order[fill_write[3:0]] <= chosen_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_write <= 5'd0;
+      fill_issue <= 5'd0;
+      fill_return <= 5'd0;
+    end else begin
+      if (allocating) begin
+        fill_write <= fill_write + 5'd1;
+      end
+      if (fill_granted) begin
+        fill_issue <= fill_issue + 5'd1;
+      end
+      if (fill_valid) begin
+        fill_return <= fill_return + 5'd1;
+      end
+    end
+  end
+
+endmodule

@@ -219,6 +219,10 @@ Word 0x03 connects the switch's local port to the units.
        control output before each pass. 0: tokens at the local control
        output are dropped on arrival
 
+The local vector output keeps one credit count for whichever unit
+``vec_to_compute`` selects. Change ``vec_to_compute`` only while that output
+holds all 4 credits and both units' input FIFOs are empty.
+
 The local vector input takes the read-return queue when ``read_to_switch``
 is 1. Compute results on the vector network (``result_scalar`` = 0) then wait
 in the result queue, so this combination stops the compute unit once its
@@ -608,7 +612,7 @@ Register map
    * - 0x114 + 0x20 *n*
      - CH_STRIDE1(*n*)
      - read/write
-     - byte distance between runs; bits [4:0] read as zero
+     - byte distance between runs, two's complement; bits [4:0] read as zero
    * - 0x118 + 0x20 *n*
      - CH_COUNT2(*n*)
      - read/write
@@ -616,7 +620,8 @@ Register map
    * - 0x11C + 0x20 *n*
      - CH_STRIDE2(*n*)
      - read/write
-     - byte distance between outer steps; bits [4:0] read as zero
+     - byte distance between outer steps, two's complement; bits [4:0] read
+       as zero
 
 Stream channel *n* = 4 *p* + *k* belongs to stream port *p* (column *p*).
 Kind *k* is 0 for vector load, 1 for scalar load, 2 for vector store and 3
@@ -624,7 +629,8 @@ for scalar store. A channel's registers are locked while it runs, and the
 loader's while it is busy: a write then returns SLVERR. CH_CTRL writes to a
 running channel, and CTRL ``load_start`` while the loader is busy, are
 ignored and return OKAY. ``gather`` on a channel that is not a scalar load is
-ignored.
+ignored. Addresses wrap modulo 2^40. The stream ports send no control tokens
+and drop the ones they receive.
 
 Concurrent access outcomes
 --------------------------

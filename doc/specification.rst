@@ -152,6 +152,17 @@ signals).
   first cycle where both ``up`` wires are high.
 - Flits in flight when a link goes down are lost. Software must restart the
   streams on both sides of a link that went down.
+- A flit that waits in an input FIFO for an output whose link is down is
+  kept, and leaves on that output once the link is up again. Drain or reset
+  the tiles that feed a stream before you restart it.
+
+The Murphi model of the link (``model/link.m``) checks credit conservation,
+in-order delivery without loss or duplication while the link stays up, that
+both sides load their credits in the same cycle, and that a sender waits at
+most 2 cycles for a credit when its peer takes every flit. A 3-entry FIFO
+with 4 credits overflows in the model, and 2 credits do not sustain one flit
+per cycle. The 8-cycle ``up`` hold is margin: the model also passes with a
+hold of one cycle.
 
 The switch's local port obeys the same rules toward the compute unit's
 operand FIFOs and the local vector FIFO of the memory unit write port; the
@@ -215,7 +226,9 @@ Number formats
    are ignored. Subnormal inputs and results are flushed to zero of the same
    sign. Exponent overflow gives infinity. A NaN input, infinity times zero,
    and the sum of infinities of opposite sign give the canonical NaN
-   0x7FC00000.
+   0x7FC00000. A zero or flushed product has the sign of a xor b, and
+   infinity times a subnormal operand gives the canonical NaN, because the
+   subnormal is flushed to zero first.
 
 Multiply
    The product of two BF16 numbers has at most 16 significant bits and is
@@ -225,7 +238,10 @@ Multiply
 Add
    FP32 addition rounds to nearest, ties to even, then flushes a subnormal
    result to zero. The sum of two zeros is -0 only if both are -0; an exact
-   zero sum of nonzero operands is +0.
+   zero sum of nonzero operands is +0. A sum is flushed exactly when its exact
+   value is below 2^-126 in magnitude; such a sum is always exact, so
+   rounding never changes a flushed result. An overflowing sum gives infinity
+   with the sign of the exact sum.
 
 Accumulate (FMAC)
    Each lane keeps two partial sums, because the FP32 add takes two cycles.
@@ -234,7 +250,8 @@ Accumulate (FMAC)
    accumulation the lane result is partial sum 0 plus partial sum 1 (partial
    sum 1 is +0 when the count is 1). With ``reduce``, the lanes' results are
    added as lane 0 + lane 1 for two lanes, and (lane 0 + lane 1) + lane 2
-   for three. Stage 5 and the reduction stages are separate adders, so the
+   for three; with one lane ``reduce`` returns the lane result unchanged.
+   ``reduce`` has no effect on other opcodes. Stage 5 and the reduction stages are separate adders, so the
    next accumulation starts in the cycle after the last product of the
    previous one.
 
@@ -281,7 +298,10 @@ when ``lane_stride`` mod 4 is 1, 2 or 3 for two lanes (1 or 3 for three
 lanes). Duplicated banking writes every word to both copies, so any two words
 can be read in one cycle; it is defined for ``LANES`` = 2. If two lanes of
 one access map to one bank, the bank is addressed by the lower lane, and the
-higher lane reads that word or, for a write, is not written.
+higher lane reads that word or, for a write, is not written. A ``lane_stride``
+of 0 falls under the same rule. Lane addresses wrap modulo the buffer size,
+like the address of a pass, and in duplicated banking ``read_base`` and
+``write_base`` are taken modulo 512.
 
 A buffer becomes readable when a write pass has completed in it, and
 writable again when a read pass has completed in it. The write generator
@@ -318,10 +338,20 @@ data is in its buffer. So no burst can hold the AXI4 data channels while a
 tile waits for another stream. Each channel buffers 2 beats, so bursts are
 1 or 2 beats long.
 
+A load channel issues a 2-beat burst only when both buffer beats are free
+and the next beat is in the same run and 4 KB page, and otherwise 1 beat. A
+store channel writes 2 beats together when both are held and consecutive in
+one 4 KB page, and a single beat once the next beat cannot join it. It keeps
+up to 15 bursts waiting for their responses.
+
 In gather mode the scalar load channel of a port takes element indices from
 the scalar flits that the tile sends to the port (the scalar store channel is
 then idle), reads the word at ``base + 4 x index`` through the coalescer, and
-sends the words back on the scalar network in request order.
+sends the words back on the scalar network in request order. Only
+CH_COUNT0 is used in gather mode: it is the number of indices taken. Each
+index is an unsigned 32-bit word index. While a gather runs, the tile's
+scalar flits are indices, and a scalar store channel started meanwhile takes
+no flits until the gather ends.
 
 Coalescer
 ~~~~~~~~~
@@ -336,7 +366,20 @@ sees an entry that frees in the lookup's cycle as free (the request then
 allocates anew). An entry frees when its data has arrived and its last
 waiting request has been answered. With all 16 entries live, a new line
 waits. Each stream port keeps its gathers in request order in a 16-entry
-queue of entry numbers and word offsets.
+queue of entry numbers and word offsets. The coalescer answers one gather
+per cycle over the four stream ports, round robin among the ports whose head
+gather has its data and whose link holds a credit. A tile that stops taking
+gather answers can therefore hold entries live and make other ports' new
+lines wait.
+
+The Murphi model of the coalescer (``model/coalescer.m``) runs 2 entries, 3
+line addresses and 2 ports, and checks that every gather gets its own line's
+data, each port's answers come in request order, no entry frees while a
+gather waits on it, no two live entries hold one line, and every state can
+drain. Without the bypass for an entry that frees in the lookup's cycle, it
+finds this case in 5 cycles: port 0 requests lines 0 and 1, port 1 requests
+line 1 (joining) and then line 0, and entry 0 frees in the cycle port 1's
+request for line 0 is looked up, so the request would join a free entry.
 
 AXI4 master
 ~~~~~~~~~~~
@@ -345,7 +388,11 @@ Requests from the 8 load channels, the loader and the coalescer share the
 read address channel, and the 8 store channels share the write address and
 data channels, in round-robin order. Write data follows write addresses in
 order. The port stage holds each request in its output register until
-accepted, under the reset described in Resets.
+accepted, under the reset described in Resets. It keeps up to 4 owed write
+bursts. Write data may go out before its address is accepted, which AXI4
+allows. RREADY and BREADY are high whenever the port stage is out of reset,
+because every read destination has reserved its room. ``read_error`` and
+``write_error`` also count responses dropped during the drain.
 
 AXI4-Lite slave and loader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,13 +1,14 @@
 -- Link protocol between two switch ports
 
 -- Left out of this model, to keep it small:
---   one network; the vector, scalar and control networks share the up wires
---   and follow the same rules, each with its own credits and FIFO
+--   more than one network, because the vector, scalar and control networks
+--   share the up wires and follow the same rules with their own credits
+--   and FIFOs
 --   flit payloads, which are reduced to a sequence number modulo 8
 --   the switch route select and multicast, which only decide when a head
 --   is taken, so they are folded into the free choice of the consumer
 --   the local port, which is up whenever the tile is out of reset
---   wire delay: every flit, credit and up wire arrives in the next cycle
+--   pipeline registers on the wires between ports, which the links do not have
 
 const
   FIFO_DEPTH: 4;

@@ -216,7 +216,9 @@ credit and the pipeline never stalls.
    * - 5, 6
      - each lane's two partial sums added (FP32, two stages)
    * - 7, 8
-     - cross-lane reduction (one level for 2 lanes, two for 3) and lane shift
+     - cross-lane reduction and lane shift (two stages for each level of the
+       tree: none for one lane, one level for two, two levels in stages 7 to
+       10 for three)
    * - last
      - result queue write
 
@@ -254,6 +256,18 @@ Accumulate (FMAC)
    ``reduce`` has no effect on other opcodes. Stage 5 and the reduction stages are separate adders, so the
    next accumulation starts in the cycle after the last product of the
    previous one.
+
+Every operation has the same latency, so results enter the result queue in
+firing order, also across a configuration change. A result can leave the
+queue 9 cycles after its firing with two lanes (7 with one, 11 with three).
+The unit counts a result from its firing until its last flit leaves the
+queue, and a firing that makes a result needs fewer than 12 counted in that
+cycle. The operand FIFOs are not bypassed: a flit can fire in the cycle after
+it arrives, which still sustains one firing per cycle.
+
+While ``config_run`` is low the unit keeps its place in an accumulation.
+While ``enable`` is low the product count is held at zero, so the first FMAC
+firing after ``enable`` rises starts a new accumulation.
 
 The reference model (``model/rdc_model.py``) fixes the order of every
 addition, and the testbench compares every result with it bit for bit.
@@ -314,7 +328,24 @@ the read data register at once, the bank crossbar and its output register,
 then the switch output register, so a read reaches the switch within 5
 cycles of its address. The crossbar feeds an 8-entry read-return queue,
 bypassed when empty, whose free entries the read generator counts itself.
-That loop is 6 cycles, so reads sustain one per cycle.
+It issues only while queued reads and reads in flight (SRAM, read data
+register and crossbar register) number fewer than 8, and a freed entry can
+be used by the next cycle's read, so reads sustain one per cycle. A read
+issued with the pipeline empty is at the queue output 3 cycles after its
+address and in the switch output register one cycle later.
+
+The memory unit issues nothing until ``config_run`` has been high for one
+full cycle. The local vector write FIFO is not bypassed. Its flits wait
+while ``write_enable`` is 0, and each returns a credit in the cycle after it
+is written.
+
+With ``tokens_to_switch`` set, up to two buffer-ready tokens (bits [7:1]
+zero) wait for the switch, and the write that completes a pass is held while
+both wait, so no token is lost. With ``read_waits_token`` set, the read
+generator takes one token, of any value, in the cycle it issues the first
+read of each pass. With it clear, tokens are dropped on arrival, each
+returning its credit in the next cycle. While ``config_run`` is low, arriving
+tokens are kept.
 
 Shared logic
 ------------

@@ -7,8 +7,8 @@ module rdc_compute_lane (
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
   input  logic        float_result1,
-  input  logic        first_product2,
-  input  logic        product_index2,
+  input  logic        first_product1,
+  input  logic        product_index1,
   input  logic        accumulate_valid3,
   input  logic        product_index3,
   input  logic        single_product4,
@@ -24,6 +24,8 @@ module rdc_compute_lane (
   logic [31:0] word5;
   logic [31:0] partial_sum0;
   logic [31:0] partial_sum1;
+  logic        select_partial0;
+  logic        select_partial1;
   logic [31:0] accumulate_addend;
   logic [31:0] accumulate_sum;
   logic [31:0] pair_addend;
@@ -52,8 +54,15 @@ module rdc_compute_lane (
     word2 <= float_result1 ? product : alu_result;
   end
 
+  // Partial-sum select, decoded a stage early
+  // The first product of each partial sum is added to +0.
+  always_ff @(posedge clk) begin
+    select_partial0 <= !first_product1 && !product_index1;
+    select_partial1 <= !first_product1 && product_index1;
+  end
+
   // Stages 3 and 4: accumulate into the partial sum of this product
-  assign accumulate_addend = first_product2 ? 32'h0 : (product_index2 ? partial_sum1 : partial_sum0);
+  assign accumulate_addend = ({32{select_partial0}} & partial_sum0) | ({32{select_partial1}} & partial_sum1);
 
   rdc_fp32_add u_accumulate (
     .clk(clk),

@@ -58,7 +58,7 @@ module rdc_compute_unit
 
   logic [6:1]            result_valid;
   logic [3:1]            accumulate_valid;
-  logic [1:1]            float_result;
+  logic                  float_result;
   logic [5:1]            accumulate_result;
   logic [4:1]            product_index;
   logic [4:1]            first_product;
@@ -197,9 +197,9 @@ module rdc_compute_unit
       .opcode(opcode),
       .operand_a(operand_a),
       .operand_b(operand_b),
-      .float_result1(float_result[1]),
-      .first_product2(first_product[2]),
-      .product_index2(product_index[2]),
+      .float_result1(float_result),
+      .first_product1(first_product[1]),
+      .product_index1(product_index[1]),
       .accumulate_valid3(accumulate_valid[3]),
       .product_index3(product_index[3]),
       .single_product4(first_product[4] && !product_index[4]),

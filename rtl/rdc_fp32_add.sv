@@ -18,15 +18,15 @@ module rdc_fp32_add
   logic        subtract;
   logic        swap;
   logic [31:0] larger;
-  logic [31:0] smaller;
   logic [7:0]  augend_lead;
   logic [7:0]  addend_lead;
   logic [4:0]  augend_shift;
   logic [4:0]  addend_shift;
-  logic [4:0]  shift;
-  logic [23:0] smaller_significand;
+  logic [23:0] augend_significand;
+  logic [23:0] addend_significand;
+  logic [26:0] augend_aligned;
+  logic [26:0] addend_aligned;
   logic [26:0] aligned;
-  logic [23:0] lost;
 
   logic        sign;
   logic [7:0]  exponent;
@@ -55,29 +55,35 @@ module rdc_fp32_add
   assign addend_nan = addend_special && (addend[22:0] != 23'h0);
   assign subtract = augend[31] ^ addend[31];
 
-  // Order by magnitude so that a difference is never negative
-  assign swap = (addend[30:0] > augend[30:0]);
-  assign larger = swap ? addend : augend;
-  assign smaller = swap ? augend : addend;
+  // Shift right with guard, round and sticky bits
+  function automatic logic [26:0] align(input logic [23:0] significand, input logic [4:0] shift);
+    logic [26:0] shifted;
+    logic [23:0] lost;
+    shifted = {significand, 3'b000} >> shift;
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      lost[bit_index] = significand[bit_index] && (5'(bit_index + 3) <= shift);
+    end
+    shifted[0] = shifted[0] || (lost != 24'h0);
+    return shifted;
+  endfunction
 
-  // Form both exponent distances ahead of the compare to keep it off the shifter path
+  // Align each operand to the other
+  // Both alignments start from the exponent difference alone, so the magnitude compare runs beside the shifters.
   assign augend_lead = augend[30:23] - addend[30:23];
   assign addend_lead = addend[30:23] - augend[30:23];
   assign augend_shift = (augend_lead > 8'd27) ? 5'd27 : augend_lead[4:0];
   assign addend_shift = (addend_lead > 8'd27) ? 5'd27 : addend_lead[4:0];
-  assign shift = swap ? addend_shift : augend_shift;
-  assign smaller_significand = (smaller[30:23] == 8'h00) ? 24'h0 : {1'b1, smaller[22:0]};
+  assign augend_significand = augend_zero ? 24'h0 : {1'b1, augend[22:0]};
+  assign addend_significand = addend_zero ? 24'h0 : {1'b1, addend[22:0]};
+  assign addend_aligned = align(addend_significand, augend_shift);
+  assign augend_aligned = align(augend_significand, addend_shift);
 
-  // Align the smaller operand with guard, round and sticky bits
-  always_comb begin
-    aligned = {smaller_significand, 3'b000} >> shift;
-    for (int bit_index = 0; bit_index < 24; bit_index++) begin
-      lost[bit_index] = smaller_significand[bit_index] && (5'(bit_index + 3) <= shift);
-    end
-    aligned[0] = aligned[0] || (lost != 24'h0);
-  end
+  // Order by magnitude so that a difference is never negative
+  assign swap = (addend[30:0] > augend[30:0]);
+  assign larger = swap ? addend : augend;
+  assign aligned = swap ? augend_aligned : addend_aligned;
 
-  // Stage 3: align and add
+  // First stage: align and add
   always_ff @(posedge clk) begin
     sign <= larger[31];
     exponent <= larger[30:23];
@@ -102,7 +108,7 @@ module rdc_fp32_add
     end
   end
 
-  // Stage 4: normalize and round to nearest even
+  // Second stage: normalize and round to nearest even
   assign normalized = total << leading_zeros;
   assign round_up = normalized[3] && ((normalized[2:0] != 3'b000) || normalized[4]);
   assign rounded = {1'b0, normalized[27:4]} + 25'(round_up);

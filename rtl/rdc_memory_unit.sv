@@ -46,85 +46,81 @@ module rdc_memory_unit
   localparam int WRITE_FIFO_DEPTH = 4;
   localparam int TOKEN_QUEUE_DEPTH = 2;
   localparam int TOKEN_FIFO_DEPTH = 4;
+  localparam int TOKEN_COUNT_BITS = $clog2(TOKEN_FIFO_DEPTH + 1);
 
   // Configuration fields
-  logic [1:0]            banking;
-  logic                  write_enable;
-  logic                  read_enable;
-  logic [7:0]            lane_stride;
-  logic                  tokens_to_switch;
-  logic                  read_waits_token;
-  logic [9:0]            address_mask;
-  logic [LANES-1:0][9:0] lane_offset;
-  logic                  run_delayed;
-  logic                  active;
+  logic [1:0]                      banking;
+  logic                            write_enable;
+  logic                            read_enable;
+  logic [7:0]                      lane_stride;
+  logic                            tokens_to_switch;
+  logic                            read_waits_token;
+  logic [9:0]                      address_mask;
+  logic [LANES-1:0][9:0]           lane_offset;
+  logic                            run_delayed;
+  logic                            active;
 
   // Write side
-  logic                          write_fifo_empty;
-  logic                          write_fifo_full;
-  logic [VEC_BITS-1:0]           write_head;
-  logic [$clog2(WRITE_FIFO_DEPTH+1)-1:0] write_fifo_count;
-  logic                          write_issue;
-  logic                          write_first;
-  logic                          write_last;
-  logic                          write_pass_done;
-  logic [9:0]                    write_address;
-  logic [BANKS-1:0]              write_bank_enable;
-  logic [BANKS-1:0][7:0]         write_bank_row;
+  logic                            write_fifo_empty;
+  logic                            write_fifo_full;
+  logic [VEC_BITS-1:0]             write_head;
+  logic                            write_issue;
+  logic                            write_last;
+  logic                            write_pass_done;
+  logic [9:0]                      write_address;
+  logic [BANKS-1:0]                write_bank_enable;
+  logic [BANKS-1:0][7:0]           write_bank_row;
   logic [BANKS-1:0][LANE_BITS-1:0] write_bank_lane;
-  logic [LANES-1:0][1:0]         write_lane_bank;
 
   // Read side
-  logic                          read_issue;
-  logic                          read_first;
-  logic                          read_last;
-  logic                          read_pass_done;
-  logic [9:0]                    read_address;
-  logic [BANKS-1:0]              read_bank_enable;
-  logic [BANKS-1:0][7:0]         read_bank_row;
-  logic [BANKS-1:0][LANE_BITS-1:0] read_bank_lane;
-  logic [LANES-1:0][1:0]         read_lane_bank;
-  logic                          sram_stage_valid;
-  logic                          data_stage_valid;
-  logic                          crossbar_valid;
-  logic [LANES-1:0][1:0]         sram_stage_lane_bank;
-  logic [LANES-1:0][1:0]         data_stage_lane_bank;
-  logic [VEC_BITS-1:0]           crossbar_data;
-  logic                          crossbar_clk;
-  logic [QUEUE_COUNT_BITS-1:0]   queue_count;
-  logic [QUEUE_COUNT_BITS-1:0]   reads_in_flight;
-  logic                          queue_space;
+  logic                            read_issue;
+  logic                            read_first;
+  logic                            read_last;
+  logic                            read_pass_done;
+  logic [9:0]                      read_address;
+  logic [BANKS-1:0]                read_bank_enable;
+  logic [BANKS-1:0][7:0]           read_bank_row;
+  logic [LANES-1:0][1:0]           read_lane_bank;
+  logic                            sram_stage_valid;
+  logic                            data_stage_valid;
+  logic                            crossbar_valid;
+  logic [LANES-1:0][1:0]           sram_stage_lane_bank;
+  logic [LANES-1:0][1:0]           data_stage_lane_bank;
+  logic [VEC_BITS-1:0]             crossbar_data;
+  logic                            crossbar_clk;
+  logic [QUEUE_COUNT_BITS-1:0]     queue_count;
+  logic [QUEUE_COUNT_BITS-1:0]     reads_in_flight;
+  logic                            queue_space;
 
   // Buffers
-  logic                          write_buffer;
-  logic                          read_buffer;
-  logic                          write_allowed;
-  logic                          read_allowed;
-  logic [BUFFERS-1:0]            readable;
+  logic                            write_buffer;
+  logic                            read_buffer;
+  logic                            write_allowed;
+  logic                            read_allowed;
+  logic [BUFFERS-1:0]              readable;
 
   // Tokens
-  logic                          token_queue_empty;
-  logic                          token_queue_full;
-  logic                          token_queue_head;
-  logic [$clog2(TOKEN_QUEUE_DEPTH+1)-1:0] token_queue_count;
-  logic                          token_hold;
-  logic [$clog2(TOKEN_FIFO_DEPTH+1)-1:0] held_tokens;
-  logic                          token_available;
-  logic                          token_take;
+  logic                            token_queue_empty;
+  logic                            token_queue_full;
+  logic                            token_queue_head;
+  logic                            token_hold;
+  logic [TOKEN_COUNT_BITS-1:0]     held_tokens;
+  logic                            token_available;
+  logic                            token_take;
 
   // Banks
-  logic [BANKS-1:0]              bank_write_request;
-  logic [BANKS-1:0]              bank_read_request;
-  logic [BANKS-1:0]              buffer0_chip_enable;
-  logic [BANKS-1:0]              buffer0_write_enable;
-  logic [BANKS-1:0][7:0]         buffer0_address;
-  logic [BANKS-1:0][31:0]        buffer0_read_data;
-  logic [BANKS-1:0]              buffer1_chip_enable;
-  logic [BANKS-1:0]              buffer1_write_enable;
-  logic [BANKS-1:0][7:0]         buffer1_address;
-  logic [BANKS-1:0][31:0]        buffer1_read_data;
-  logic [BANKS-1:0][31:0]        bank_write_data;
-  logic [BANKS-1:0][31:0]        bank_read_data;
+  logic [BANKS-1:0]                bank_write_request;
+  logic [BANKS-1:0]                bank_read_request;
+  logic [BANKS-1:0]                buffer0_chip_enable;
+  logic [BANKS-1:0]                buffer0_write_enable;
+  logic [BANKS-1:0][7:0]           buffer0_address;
+  logic [BANKS-1:0][31:0]          buffer0_read_data;
+  logic [BANKS-1:0]                buffer1_chip_enable;
+  logic [BANKS-1:0]                buffer1_write_enable;
+  logic [BANKS-1:0][7:0]           buffer1_address;
+  logic [BANKS-1:0][31:0]          buffer1_read_data;
+  logic [BANKS-1:0][31:0]          bank_write_data;
+  logic [BANKS-1:0][31:0]          bank_read_data;
 
   // Decode configuration
   assign banking = (memory_config[1:0] == BANKING_DUPLICATED) ? BANKING_DUPLICATED
@@ -177,9 +173,10 @@ module rdc_memory_unit
     .empty(write_fifo_empty),
     .full(write_fifo_full),
     .head(write_head),
-    .count(write_fifo_count)
+    .count()
   );
 
+  // Return a credit for every entry written to the SRAMs
   always_ff @(posedge clk) begin
     if (reset) begin
       write_credit <= 1'b0;
@@ -207,7 +204,7 @@ module rdc_memory_unit
     .stride2(write_counter2[25:16]),
     .advance(write_issue),
     .address(write_address),
-    .first(write_first),
+    .first(),
     .last(write_last)
   );
 
@@ -221,7 +218,7 @@ module rdc_memory_unit
     .bank_enable(write_bank_enable),
     .bank_row(write_bank_row),
     .bank_lane(write_bank_lane),
-    .lane_bank(write_lane_bank)
+    .lane_bank()
   );
 
   // Count free queue entries
@@ -260,7 +257,7 @@ module rdc_memory_unit
     .address_mask(address_mask),
     .bank_enable(read_bank_enable),
     .bank_row(read_bank_row),
-    .bank_lane(read_bank_lane),
+    .bank_lane(),
     .lane_bank(read_lane_bank)
   );
 
@@ -282,7 +279,8 @@ module rdc_memory_unit
   assign bank_read_request = read_issue ? read_bank_enable : '0;
 
   // Bank ports
-  // One port per bank, placed in the channel between the bank's two SRAMs.
+  // Keep each bank's multiplexers and read register in an instance of their own, so the floorplan
+  // can place them in the channel between the bank's two SRAMs.
   rdc_bank_port u_bank0_port (
     .clk(clk),
     .reset(reset),
@@ -516,7 +514,7 @@ module rdc_memory_unit
     .empty(token_queue_empty),
     .full(token_queue_full),
     .head(token_queue_head),
-    .count(token_queue_count)
+    .count()
   );
 
   assign token_valid = !token_queue_empty;
@@ -533,7 +531,7 @@ module rdc_memory_unit
       held_tokens <= '0;
       token_in_credit <= 1'b0;
     end else begin
-      held_tokens <= held_tokens + $bits(held_tokens)'(token_in_valid) - $bits(held_tokens)'(token_take);
+      held_tokens <= held_tokens + TOKEN_COUNT_BITS'(token_in_valid) - TOKEN_COUNT_BITS'(token_take);
       token_in_credit <= token_take;
     end
   end
@@ -542,7 +540,7 @@ module rdc_memory_unit
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(write_valid && write_fifo_full));
-      assert (!(token_in_valid && !token_take && (held_tokens == $bits(held_tokens)'(TOKEN_FIFO_DEPTH))));
+      assert (!(token_in_valid && !token_take && (held_tokens == TOKEN_COUNT_BITS'(TOKEN_FIFO_DEPTH))));
       assert (!(token_pop && token_queue_empty));
       assert (!(write_issue && read_issue && (write_buffer == read_buffer)));
     end

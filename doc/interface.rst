@@ -632,6 +632,19 @@ ignored and return OKAY. ``gather`` on a channel that is not a scalar load is
 ignored. Addresses wrap modulo 2^40. The stream ports send no control tokens
 and drop the ones they receive.
 
+A unit counts as busy from the accepted start write. From then on its
+registers return SLVERR, and its bit reads 1 in STATUS ``load_busy`` or
+STREAM_BUSY, until its own busy bit has crossed from ``clk`` (at most three
+``clk_ctrl`` cycles). The ``gather`` bit is taken from the CH_CTRL write that
+starts the channel. A start written while the core domain is in reset is
+lost. A non-OKAY response that arrives in the cycle of ``error_clear`` leaves
+its ERROR bit set. When a read and a write of one register execute in the
+same ``clk_ctrl`` cycle, the read returns the value before the write.
+
+The slave lowers its ready outputs within 3 ``clk_ctrl`` cycles of
+``lite_rst_n`` falling. A transfer in that window can be discarded by the
+reset, so reset the AXI4-Lite master together with ``lite_rst_n``.
+
 Concurrent access outcomes
 --------------------------
 

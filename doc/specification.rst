@@ -431,7 +431,8 @@ AXI4-Lite slave and loader
 The slave runs on ``clk_ctrl`` and holds the control, status, loader and
 stream registers. The loader runs on ``clk``. On ``load_start`` it lowers
 ``config_run``, reads ``LOAD_COUNT`` beats from ``LOAD_ADDR`` in bursts of up
-to 16, and writes beat *a* to configuration address *a* of every tile, the
+to 16 that never cross a 4 KB boundary, and writes beat *a* to
+configuration address *a* of every tile, the
 word for tile *t* in bits [32t+31:32t]. One cycle after the last write it
 raises ``config_run``. ``s_axil_phase`` is a registered output on ``clk``
 that is high in the ``clk`` cycles that begin with a rising edge of
@@ -447,6 +448,10 @@ four. The counter is held in reset while ``test_mode`` is low. Clock
 multiplexers behind a wrapper select ``shift_phase`` *c* for the tiles of
 column *c*, and ``shift_phase0`` for the shared logic, while ``test_mode`` is
 high.
+
+Give ``test_clk`` at least one rising edge with ``test_mode`` low before
+shifting. ``shift_phase0`` then rises on the first ``test_clk`` edge after
+``test_mode`` rises.
 
 ``scan_en`` is sampled on the falling edge of ``test_clk`` that lies between
 the rising edges of ``shift_phase3`` and ``shift_phase0``, and the sampled

@@ -369,12 +369,16 @@ module rdc_cluster
 
   assign s_axil_phase = control_phase;
 
-  // Tile resets, one register for each tile
-  logic [TILES-1:0] tile_reset;
+  // Register the tile reset apart from the shared logic's. Keep it active
+  // low in the register so that a zero start holds the tiles in reset.
+  logic tile_reset_n;
+  logic tile_reset;
 
   always_ff @(posedge shared_clock) begin
-    tile_reset <= {TILES{core_reset}};
+    tile_reset_n <= core_reset_n;
   end
+
+  assign tile_reset = !tile_reset_n;
 
   // AXI4-Lite slave and control registers
   logic                      register_write_valid;
@@ -585,6 +589,7 @@ module rdc_cluster
     .clk(shared_clock),
     .core_reset(core_reset),
     .port_reset(port_reset),
+    .scan_en(scan_enable),
     .channel_start(channel_start),
     .channel_gather(channel_gather),
     .channel_base(channel_base),
@@ -657,7 +662,7 @@ module rdc_cluster
   // Tiles
   rdc_tile u_tile_0_0 (
     .clk(column_clock[0]),
-    .reset(tile_reset[0]),
+    .reset(tile_reset),
     .config_valid(config_valid),
     .config_address(config_address),
     .config_data(config_data[31:0]),
@@ -749,7 +754,7 @@ module rdc_cluster
 
   rdc_tile u_tile_0_1 (
     .clk(column_clock[1]),
-    .reset(tile_reset[1]),
+    .reset(tile_reset),
     .config_valid(config_valid),
     .config_address(config_address),
     .config_data(config_data[63:32]),
@@ -841,7 +846,7 @@ module rdc_cluster
 
   rdc_tile u_tile_0_2 (
     .clk(column_clock[2]),
-    .reset(tile_reset[2]),
+    .reset(tile_reset),
     .config_valid(config_valid),
     .config_address(config_address),
     .config_data(config_data[95:64]),
@@ -933,7 +938,7 @@ module rdc_cluster
 
   rdc_tile u_tile_0_3 (
     .clk(column_clock[3]),
-    .reset(tile_reset[3]),
+    .reset(tile_reset),
     .config_valid(config_valid),
     .config_address(config_address),
     .config_data(config_data[127:96]),
@@ -1025,7 +1030,7 @@ module rdc_cluster
 
   rdc_tile u_tile_1_0 (
     .clk(column_clock[0]),
-    .reset(tile_reset[4]),
+    .reset(tile_reset),
     .config_valid(config_valid),
     .config_address(config_address),
     .config_data(config_data[159:128]),
@@ -1117,7 +1122,7 @@ module rdc_cluster
 
   rdc_tile u_tile_1_1 (
     .clk(column_clock[1]),
-    .reset(tile_reset[5]),
+    .reset(tile_reset),
     .config_valid(config_valid),
     .config_address(config_address),
     .config_data(config_data[191:160]),
@@ -1209,7 +1214,7 @@ module rdc_cluster
 
   rdc_tile u_tile_1_2 (
     .clk(column_clock[2]),
-    .reset(tile_reset[6]),
+    .reset(tile_reset),
     .config_valid(config_valid),
     .config_address(config_address),
     .config_data(config_data[223:192]),
@@ -1301,7 +1306,7 @@ module rdc_cluster
 
   rdc_tile u_tile_1_3 (
     .clk(column_clock[3]),
-    .reset(tile_reset[7]),
+    .reset(tile_reset),
     .config_valid(config_valid),
     .config_address(config_address),
     .config_data(config_data[255:224]),

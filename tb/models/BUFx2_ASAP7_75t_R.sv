@@ -1,0 +1,10 @@
+// Simulation model of BUFx2_ASAP7_75t_R
+
+module BUFx2_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = A;
+
+endmodule

@@ -623,6 +623,10 @@ Register map
      - byte distance between outer steps, two's complement; bits [4:0] read
        as zero
 
+The channel registers (CH_BASE_LO to CH_STRIDE2) reset to zero only when
+both resets are asserted together. The other registers reset with the
+control domain.
+
 Stream channel *n* = 4 *p* + *k* belongs to stream port *p* (column *p*).
 Kind *k* is 0 for vector load, 1 for scalar load, 2 for vector store and 3
 for scalar store. A channel's registers are locked while it runs, and the

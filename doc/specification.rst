@@ -124,8 +124,11 @@ Core reset alone (``rst_n``)
 Control reset alone (``lite_rst_n``)
    The AXI4-Lite slave and every control register return to reset values.
    The slave accepts no transfer during the reset and for two ``clk_ctrl``
-   cycles after. A loader run or stream channel already started keeps its
-   own copy of its settings and finishes. ``config_run`` is unchanged, so
+   cycles after. A loader run already started keeps its own copy of its
+   settings and finishes. The stream channel registers are not reset by a
+   control reset alone. They return to zero only while both synchronized
+   resets are asserted, as the port stage does, so a running channel
+   finishes with its settings unchanged. ``config_run`` is unchanged, so
    tiles keep running.
 
 Links and credits
@@ -356,7 +359,9 @@ Stream ports
 Four stream ports, one per column, are the far side of the south links of
 the lower tiles, with the same credits and ``up`` wires. Each has four
 channels (interface, Register map): vector load, scalar load, vector store
-and scalar store. A load channel reads the beats that its counters give and
+and scalar store. A channel reads its settings from the channel registers
+throughout its run; they cannot change meanwhile, because writes to a running
+channel's registers are refused. A load channel reads the beats that its counters give and
 sends them to the tile, as ``256 / VEC_BITS`` vector flits (rounded down) or
 8 scalar flits per beat, the lowest bits first. A store channel packs the
 flits that the tile sends on its network into beats in the same order and

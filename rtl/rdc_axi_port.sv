@@ -6,6 +6,7 @@ module rdc_axi_port
   input  logic                       clk,
   input  logic                       port_reset,
   input  logic                       core_reset,
+  input  logic                       scan_en,
 
   input  logic                       read_valid,
   input  logic [AXI_ID_BITS-1:0]     read_id,
@@ -21,7 +22,6 @@ module rdc_axi_port
   output logic [AXI_ID_BITS-1:0]     data_id,
   output logic                       data_take,
   input  logic [AXI_DATA_BITS-1:0]   data,
-  input  logic [AXI_DATA_BITS/8-1:0] strobe,
 
   output logic                       beat_valid,
   output logic [AXI_ID_BITS-1:0]     beat_id,
@@ -91,6 +91,11 @@ module rdc_axi_port
   logic w_load;
   logic w_last_beat;
   logic idle;
+  logic ar_clk;
+  logic aw_clk;
+  logic w_clk;
+  logic r_clk;
+  logic w_strobe;
 
   assign m_axi_arsize = 3'd5;
   assign m_axi_arburst = 2'd1;
@@ -128,12 +133,17 @@ module rdc_axi_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_take) begin
-      m_axi_arid <= read_id;
-      m_axi_araddr <= read_address;
-      m_axi_arlen <= read_length;
-    end
+  rdc_clock_gate u_ar_gate (
+    .clk(clk),
+    .enable(read_take),
+    .test_enable(scan_en),
+    .gated_clk(ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    m_axi_arid <= read_id;
+    m_axi_araddr <= read_address;
+    m_axi_arlen <= read_length;
   end
 
   // Write address, recording each burst length for WLAST
@@ -151,11 +161,21 @@ module rdc_axi_port
     end
   end
 
+  rdc_clock_gate u_aw_gate (
+    .clk(clk),
+    .enable(write_take),
+    .test_enable(scan_en),
+    .gated_clk(aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    m_axi_awid <= write_id;
+    m_axi_awaddr <= write_address;
+    m_axi_awlen <= write_length;
+  end
+
   always_ff @(posedge clk) begin
     if (write_take) begin
-      m_axi_awid <= write_id;
-      m_axi_awaddr <= write_address;
-      m_axi_awlen <= write_length;
       owed_id[owed_tail] <= write_id;
       owed_length[owed_tail] <= write_length;
     end
@@ -177,13 +197,21 @@ module rdc_axi_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_load) begin
-      m_axi_wdata <= data;
-      m_axi_wstrb <= draining ? '0 : strobe;
-      m_axi_wlast <= w_last_beat;
-    end
+  rdc_clock_gate u_w_gate (
+    .clk(clk),
+    .enable(w_load),
+    .test_enable(scan_en),
+    .gated_clk(w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    m_axi_wdata <= data;
+    w_strobe <= !draining;
+    m_axi_wlast <= w_last_beat;
   end
+
+  // Every byte lane is written, or none while draining
+  assign m_axi_wstrb = {(AXI_DATA_BITS/8){w_strobe}};
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
@@ -220,13 +248,21 @@ module rdc_axi_port
     end
   end
 
+  rdc_clock_gate u_r_gate (
+    .clk(clk),
+    .enable(m_axi_rvalid),
+    .test_enable(scan_en),
+    .gated_clk(r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_id <= m_axi_rid;
+    r_resp <= m_axi_rresp;
+    r_last <= m_axi_rlast;
+    beat_data <= m_axi_rdata;
+  end
+
   always_ff @(posedge clk) begin
-    if (m_axi_rvalid) begin
-      r_id <= m_axi_rid;
-      r_resp <= m_axi_rresp;
-      r_last <= m_axi_rlast;
-      beat_data <= m_axi_rdata;
-    end
     if (m_axi_bvalid) begin
       b_id <= m_axi_bid;
       b_resp <= m_axi_bresp;

@@ -5,6 +5,7 @@ module rdc_beat_counter
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
   input  logic                     start,
   input  logic [AXI_ADDR_BITS-1:0] base,
   input  logic [15:0]              count0,
@@ -13,88 +14,125 @@ module rdc_beat_counter
   input  logic [31:0]              stride1,
   input  logic [31:0]              stride2,
   input  logic                     advance,
-  input  logic                     advance_two,
   output logic                     running,
   output logic [AXI_ADDR_BITS-6:0] beat,
-  output logic                     pair_available
+  output logic                     in_run,
+  output logic                     last,
+  output logic                     contiguous,
+  output logic                     contiguous_known
 );
 
   localparam int BEAT_BITS = AXI_ADDR_BITS - 5;
 
   logic [BEAT_BITS-1:0] run_start;
   logic [BEAT_BITS-1:0] step_start;
-  logic [BEAT_BITS-1:0] run_stride;
-  logic [BEAT_BITS-1:0] step_stride;
-  logic [15:0] run_length;
-  logic [15:0] step_length;
   logic [15:0] left0;
   logic [15:0] left1;
   logic [15:0] left2;
 
-  logic [BEAT_BITS-1:0] next_run;
-  logic [BEAT_BITS-1:0] next_step;
-  logic [15:0] step_beats;
-  logic in_run;
+  logic [15:0] length0;
+  logic [15:0] length1;
+  logic [15:0] length2;
+  logic more_runs;
+  logic step_end;
+  logic [BEAT_BITS-1:0] addend_a;
+  logic [BEAT_BITS-1:0] addend_b;
+  logic [BEAT_BITS-1:0] next_beat;
+  logic [BEAT_BITS-1:0] run_stride;
+  logic step_join;
+  logic settled;
+  logic count_clk;
+  logic run_clk;
+  logic step_clk;
 
-  // Count of 0 acts as 1
-  function automatic logic [15:0] minus_one(input logic [15:0] count);
-    return (count == 16'd0) ? 16'd0 : count - 16'd1;
-  endfunction
+  // Treat a count of 0 as 1
+  assign length0 = count0 | 16'(count0 == 16'd0);
+  assign length1 = count1 | 16'(count1 == 16'd0);
+  assign length2 = count2 | 16'(count2 == 16'd0);
 
-  assign next_run = run_start + run_stride;
-  assign next_step = step_start + step_stride;
-  assign step_beats = advance_two ? 16'd2 : 16'd1;
-  assign in_run = advance_two ? (left0 > 16'd1) : (left0 != 16'd0);
+  // Position within the loops, counted down to 1
+  assign in_run = left0 != 16'd1;
+  assign more_runs = left1 != 16'd1;
+  assign step_end = !in_run && !more_runs;
+  assign last = step_end && (left2 == 16'd1);
 
-  // A pair stays inside one run and one 4 KB page
-  assign pair_available = (left0 != 16'd0) && (beat[6:0] != 7'h7F);
-
-  // Copy the settings at the start
-  always_ff @(posedge clk) begin
+  // Form every next address with one adder
+  always_comb begin
     if (start) begin
-      run_stride <= BEAT_BITS'($signed(stride1[31:5]));
-      step_stride <= BEAT_BITS'($signed(stride2[31:5]));
-      run_length <= minus_one(count0);
-      step_length <= minus_one(count1);
+      addend_a = base[AXI_ADDR_BITS-1:5];
+      addend_b = '0;
+    end else if (in_run) begin
+      addend_a = beat;
+      addend_b = BEAT_BITS'(1);
+    end else if (more_runs) begin
+      addend_a = run_start;
+      addend_b = run_stride;
+    end else begin
+      addend_a = step_start;
+      addend_b = BEAT_BITS'($signed(stride2[31:5]));
     end
   end
 
-  // Step through runs and outer steps
+  assign run_stride = BEAT_BITS'($signed(stride1[31:5]));
+  assign next_beat = addend_a + addend_b;
+
+  // Tell whether the next beat follows this one
+  // A run end joins the next run when the stride equals the run length. A step end is compared
+  // one cycle after the counter stops on it, to keep the adder off the write request path.
+  always_ff @(posedge clk) begin
+    settled <= !(start || advance);
+    step_join <= next_beat == beat + 1'b1;
+  end
+
+  assign contiguous = in_run || (more_runs ? (run_stride == BEAT_BITS'(length0)) : step_join);
+  assign contiguous_known = !step_end || settled;
+
+  // Beat and loop counts
+  rdc_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(start || advance),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    beat <= next_beat;
+    left0 <= (start || !in_run) ? length0 : left0 - 16'd1;
+  end
+
+  // Run and outer step, with their starts
+  rdc_clock_gate u_run_gate (
+    .clk(clk),
+    .enable(start || (advance && !in_run)),
+    .test_enable(scan_en),
+    .gated_clk(run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run_start <= next_beat;
+    left1 <= (start || !more_runs) ? length1 : left1 - 16'd1;
+  end
+
+  rdc_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(start || (advance && step_end)),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_start <= next_beat;
+    left2 <= start ? length2 : left2 - 16'd1;
+  end
+
+  // Run until the last beat is passed
   always_ff @(posedge clk) begin
     if (reset) begin
       running <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
-    end else if (advance && !in_run && left1 == 16'd0 && left2 == 16'd0) begin
+    end else if (advance && last) begin
       running <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      beat <= base[AXI_ADDR_BITS-1:5];
-      run_start <= base[AXI_ADDR_BITS-1:5];
-      step_start <= base[AXI_ADDR_BITS-1:5];
-      left0 <= minus_one(count0);
-      left1 <= minus_one(count1);
-      left2 <= minus_one(count2);
-    end else if (advance) begin
-      if (in_run) begin
-        beat <= beat + BEAT_BITS'(step_beats);
-        left0 <= left0 - step_beats;
-      end else if (left1 != 16'd0) begin
-        beat <= next_run;
-        run_start <= next_run;
-        left0 <= run_length;
-        left1 <= left1 - 16'd1;
-      end else if (left2 != 16'd0) begin
-        beat <= next_step;
-        run_start <= next_step;
-        step_start <= next_step;
-        left0 <= run_length;
-        left1 <= step_length;
-        left2 <= left2 - 16'd1;
-      end
     end
   end
 

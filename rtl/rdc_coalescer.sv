@@ -5,6 +5,7 @@ module rdc_coalescer
 (
   input  logic                                 clk,
   input  logic                                 reset,
+  input  logic                                 scan_en,
 
   input  logic [STREAM_PORTS-1:0]              request_valid,
   input  logic [STREAM_PORTS*(AXI_ADDR_BITS-5)-1:0] request_line,
@@ -38,7 +39,7 @@ module rdc_coalescer
   logic [ENTRIES-1:0] arrived;
   logic [LINE_BITS-1:0] line [ENTRIES];
   logic [6:0] waiting [ENTRIES];
-  logic [AXI_DATA_BITS-1:0] data [ENTRIES];
+  logic [ENTRIES*AXI_DATA_BITS-1:0] data;
 
   // Pipeline stages
   logic lookup_valid;
@@ -67,8 +68,8 @@ module rdc_coalescer
   logic answer_any;
   logic [3:0] answer_entry;
   logic [2:0] answer_offset;
-  logic [AXI_DATA_BITS-1:0] answer_line;
   logic [ENTRIES-1:0] answer_onehot;
+  logic [7:0] offset_onehot;
 
   logic any_match;
   logic [ENTRIES-1:0] free;
@@ -81,6 +82,10 @@ module rdc_coalescer
   logic [ENTRIES-1:0] freeing;
   logic same_as_ahead;
   logic [ENTRIES-1:0] lookup_match;
+  logic [ENTRIES-1:0] fill_entry;
+  logic [ENTRIES-1:0] issue_entry;
+  logic lookup_clk;
+  logic allocate_clk;
 
   // Take one request per cycle into the lookup stage
   rdc_round_robin #(
@@ -105,12 +110,17 @@ module rdc_coalescer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_load) begin
-      lookup_port <= request_index;
-      lookup_line <= request_line[request_index*LINE_BITS +: LINE_BITS];
-      lookup_offset <= request_offset[request_index*3 +: 3];
-    end
+  rdc_clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(lookup_load),
+    .test_enable(scan_en),
+    .gated_clk(lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_port <= request_index;
+    lookup_line <= request_line[request_index*LINE_BITS +: LINE_BITS];
+    lookup_offset <= request_offset[request_index*3 +: 3];
   end
 
   // Answer one head gather per cycle
@@ -135,12 +145,22 @@ module rdc_coalescer
   assign answer_any = answer_eligible != '0;
   assign answer_entry = head_entry[answer_port*4 +: 4];
   assign answer_offset = head_offset[answer_port*3 +: 3];
-  assign answer_line = data[answer_entry];
-  assign answer_data = answer_line[answer_offset*32 +: 32];
-
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       answer_onehot[e] = answer_any && (answer_entry == 4'(e));
+    end
+    for (int w = 0; w < 8; w++) begin
+      offset_onehot[w] = answer_offset == 3'(w);
+    end
+  end
+
+  // Select the answer word straight from the 128 words of the table
+  always_comb begin
+    answer_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int w = 0; w < 8; w++) begin
+        answer_data = answer_data | ({32{answer_onehot[e] && offset_onehot[w]}} & data[(e*8 + w)*32 +: 32]);
+      end
     end
   end
 
@@ -196,13 +216,18 @@ module rdc_coalescer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      allocate_port <= lookup_port;
-      allocate_line <= lookup_line;
-      allocate_offset <= lookup_offset;
-      allocate_match <= lookup_valid ? lookup_match : '0;
-    end
+  rdc_clock_gate u_allocate_gate (
+    .clk(clk),
+    .enable(!stall),
+    .test_enable(scan_en),
+    .gated_clk(allocate_clk)
+  );
+
+  always_ff @(posedge allocate_clk) begin
+    allocate_port <= lookup_port;
+    allocate_line <= lookup_line;
+    allocate_offset <= lookup_offset;
+    allocate_match <= lookup_valid ? lookup_match : '0;
   end
 
   // Update the entry table
@@ -221,27 +246,59 @@ module rdc_coalescer
     end
   end
 
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      fill_entry[e] = fill_valid && (fill_order[fill_return[3:0]] == 4'(e));
+      issue_entry[e] = fill_order[fill_issue[3:0]] == 4'(e);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (allocating && first_free[e]) begin
-        line[e] <= allocate_line;
         arrived[e] <= 1'b0;
         waiting[e] <= 7'd1;
       end else begin
         waiting[e] <= waiting[e] + 7'(joining[e]) - 7'(answer_onehot[e]);
-        if (fill_valid && fill_order[fill_return[3:0]] == 4'(e)) begin
+        if (fill_entry[e]) begin
           arrived[e] <= 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (fill_valid && fill_order[fill_return[3:0]] == 4'(e)) begin
-        data[e] <= fill_data;
-      end
+  // Line address and data, one gated register each per entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic line_clk;
+    logic data_clk;
+    logic [LINE_BITS-1:0] line_address;
+    logic [AXI_DATA_BITS-1:0] line_data;
+
+    rdc_clock_gate u_line_gate (
+      .clk(clk),
+      .enable(allocating && first_free[e]),
+      .test_enable(scan_en),
+      .gated_clk(line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_address <= allocate_line;
     end
+
+    assign line[e] = line_address;
+
+    rdc_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(fill_entry[e]),
+      .test_enable(scan_en),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      line_data <= fill_data;
+    end
+
+    assign data[e*AXI_DATA_BITS +: AXI_DATA_BITS] = line_data;
   end
 
   // Pipeline checks
@@ -256,7 +313,12 @@ module rdc_coalescer
 
   // Issue one single-beat fill for each allocated entry
   assign fill_request = fill_issue != fill_write;
-  assign fill_address = {line[fill_order[fill_issue[3:0]]], 5'd0};
+  always_comb begin
+    fill_address = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      fill_address[AXI_ADDR_BITS-1:5] = fill_address[AXI_ADDR_BITS-1:5] | ({LINE_BITS{issue_entry[e]}} & line[e]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (allocating) begin

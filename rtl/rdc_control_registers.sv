@@ -297,6 +297,13 @@ module rdc_control_registers
   logic [15:0] channel_count [STREAM_CHANNELS][3];
   logic [31:5] channel_stride [STREAM_CHANNELS][3];
 
+  // Channel settings are reset only at power-on
+  // A control reset alone must not change the settings of a running channel,
+  // which reads them for its whole run.
+  logic settings_reset;
+
+  assign settings_reset = control_reset && core_reset;
+
   for (genvar n = 0; n < STREAM_CHANNELS; n++) begin : g_channel
     logic gated_clock;
     logic [31:0] base_low;
@@ -306,14 +313,14 @@ module rdc_control_registers
 
     rdc_clock_gate u_clock_gate (
       .clk(control_clock),
-      .enable(channel_write[n] || control_reset),
+      .enable(channel_write[n] || settings_reset),
       .test_enable(scan_enable),
       .gated_clk(gated_clock)
     );
 
     // Write the strobed bytes of the addressed register
     always_ff @(posedge gated_clock) begin
-      if (control_reset) begin
+      if (settings_reset) begin
         base_low <= '0;
         base_high <= '0;
         count[0] <= '0;

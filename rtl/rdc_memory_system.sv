@@ -6,6 +6,7 @@ module rdc_memory_system
   input  logic                              clk,
   input  logic                              core_reset,
   input  logic                              port_reset,
+  input  logic                              scan_en,
 
   input  logic [STREAM_CHANNELS-1:0]        channel_start,
   input  logic [STREAM_CHANNELS-1:0]        channel_gather,
@@ -97,7 +98,7 @@ module rdc_memory_system
   logic [WRITERS*8-1:0] write_request_length;
   logic [WRITERS-1:0] write_granted;
   logic [WRITERS*AXI_DATA_BITS-1:0] store_head_data;
-  logic [WRITERS*AXI_DATA_BITS/8-1:0] store_head_strobe;
+  logic [WRITERS-1:0] store_head_select;
   logic [WRITERS-1:0] store_beat_taken;
 
   logic read_valid;
@@ -113,7 +114,6 @@ module rdc_memory_system
   logic [AXI_ID_BITS-1:0] data_id;
   logic data_take;
   logic [AXI_DATA_BITS-1:0] write_data;
-  logic [AXI_DATA_BITS/8-1:0] write_strobe;
 
   logic beat_valid;
   logic [AXI_ID_BITS-1:0] beat_id;
@@ -150,6 +150,7 @@ module rdc_memory_system
     rdc_stream_port u_port (
       .clk(clk),
       .reset(core_reset),
+      .scan_en(scan_en),
       .start(channel_start[4*p +: 4]),
       .gather(channel_gather[4*p + CHANNEL_SCALAR_LOAD]),
       .base(channel_base[4*p*40 +: 4*40]),
@@ -169,9 +170,9 @@ module rdc_memory_system
       .write_address(write_request_address[2*p*AXI_ADDR_BITS +: 2*AXI_ADDR_BITS]),
       .write_length(write_request_length[2*p*8 +: 2*8]),
       .write_granted(write_granted[2*p +: 2]),
+      .head_select(store_head_select[2*p +: 2]),
       .beat_taken(store_beat_taken[2*p +: 2]),
       .head_data(store_head_data[2*p*AXI_DATA_BITS +: 2*AXI_DATA_BITS]),
-      .head_strobe(store_head_strobe[2*p*AXI_DATA_BITS/8 +: 2*AXI_DATA_BITS/8]),
       .response(store_response),
       .gather_request(gather_request[p]),
       .gather_line(gather_line[p*LINE_BITS +: LINE_BITS]),
@@ -213,6 +214,7 @@ module rdc_memory_system
   rdc_coalescer u_coalescer (
     .clk(clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .request_valid(gather_request),
     .request_line(gather_line),
     .request_offset(gather_offset),
@@ -270,7 +272,7 @@ module rdc_memory_system
     .request_length(write_request_length),
     .granted(write_granted),
     .head_data(store_head_data),
-    .head_strobe(store_head_strobe),
+    .head_select(store_head_select),
     .beat_taken(store_beat_taken),
     .write_valid(write_valid),
     .write_id(write_id),
@@ -279,8 +281,7 @@ module rdc_memory_system
     .write_ready(write_ready),
     .data_id(data_id),
     .data_take(data_take),
-    .data(write_data),
-    .strobe(write_strobe)
+    .data(write_data)
   );
 
   // Port stage, reset only by the port reset
@@ -288,6 +289,7 @@ module rdc_memory_system
     .clk(clk),
     .port_reset(port_reset),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .read_valid(read_valid),
     .read_id(read_id),
     .read_address(read_address),
@@ -301,7 +303,6 @@ module rdc_memory_system
     .data_id(data_id),
     .data_take(data_take),
     .data(write_data),
-    .strobe(write_strobe),
     .beat_valid(beat_valid),
     .beat_id(beat_id),
     .beat_data(beat_data),

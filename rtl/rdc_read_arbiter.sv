@@ -39,9 +39,16 @@ module rdc_read_arbiter
 
   assign read_valid = request != '0;
   assign read_id = AXI_ID_BITS'(grant_index);
-  assign read_address = request_address[grant_index*AXI_ADDR_BITS +: AXI_ADDR_BITS];
-  assign read_length = request_length[grant_index*8 +: 8];
   assign take = read_valid && read_ready;
   assign granted = take ? grant : '0;
+
+  always_comb begin
+    read_address = '0;
+    read_length = '0;
+    for (int i = 0; i < REQUESTERS; i++) begin
+      read_address = read_address | ({AXI_ADDR_BITS{grant[i]}} & request_address[i*AXI_ADDR_BITS +: AXI_ADDR_BITS]);
+      read_length = read_length | ({8{grant[i]}} & request_length[i*8 +: 8]);
+    end
+  end
 
 endmodule

@@ -7,6 +7,7 @@ module rdc_store_channel
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
 
   input  logic                     start,
   input  logic [AXI_ADDR_BITS-1:0] base,
@@ -25,38 +26,42 @@ module rdc_store_channel
   output logic [AXI_ADDR_BITS-1:0] write_address,
   output logic [7:0]               write_length,
   input  logic                     write_granted,
+  input  logic                     head_select,
   input  logic                     beat_taken,
   output logic [AXI_DATA_BITS-1:0] head_data,
-  output logic [AXI_DATA_BITS/8-1:0] head_strobe,
   input  logic                     response
 );
 
   localparam int FLITS = AXI_DATA_BITS / FLIT_BITS;
-  localparam int FLIT_INDEX_BITS = (FLITS > 1) ? $clog2(FLITS) : 1;
-  localparam int BEAT_BITS = AXI_ADDR_BITS - 5;
-  localparam int STROBE_BYTES = FLITS * FLIT_BITS / 8;
+  localparam int WORDS = CHANNEL_BUFFER_BEATS * FLITS;
+  localparam int WORD_INDEX_BITS = $clog2(WORDS);
 
-  logic [AXI_DATA_BITS-1:0] buffer [CHANNEL_BUFFER_BEATS];
-  logic [BEAT_BITS-1:0] slot_beat [CHANNEL_BUFFER_BEATS];
+  logic [WORDS*FLIT_BITS-1:0] buffer;
+  logic [WORD_INDEX_BITS-1:0] fill_word;
+  logic read_slot;
   logic [1:0] complete;
   logic [1:0] committed;
-  logic fill_slot;
-  logic commit_slot;
-  logic read_slot;
-  logic [FLIT_INDEX_BITS-1:0] flit_index;
   logic [3:0] responses_owed;
 
   logic counter_running;
-  logic [BEAT_BITS-1:0] counter_beat;
+  logic [AXI_ADDR_BITS-6:0] counter_beat;
+  logic counter_last;
+  logic counter_contiguous;
+  logic counter_contiguous_known;
+  logic advance_owed;
   logic beat_packed;
   logic [1:0] uncommitted;
-  logic [BEAT_BITS-1:0] commit_beat;
+  logic joinable;
   logic pair_ready;
   logic single_ready;
+
+  // The counter stands on the oldest beat without a write address
+  assign uncommitted = complete - committed;
 
   rdc_beat_counter u_counter (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .start(start && !busy),
     .base(base),
     .count0(count0),
@@ -64,61 +69,76 @@ module rdc_store_channel
     .count2(count2),
     .stride1(stride1),
     .stride2(stride2),
-    .advance(beat_packed),
-    .advance_two(1'b0),
+    .advance(write_granted || advance_owed),
     .running(counter_running),
     .beat(counter_beat),
-    .pair_available()
+    .in_run(),
+    .last(counter_last),
+    .contiguous(counter_contiguous),
+    .contiguous_known(counter_contiguous_known)
   );
 
   // Pack flits into beats lowest bits first
-  assign flit_pop = busy && counter_running && flit_valid && (complete != 2'(CHANNEL_BUFFER_BEATS));
-  assign beat_packed = flit_pop && (flit_index == FLIT_INDEX_BITS'(FLITS - 1));
+  // A held beat that still needs its address is the counter's own, so a second beat is taken
+  // only when the stream has one after it.
+  assign flit_pop = busy && counter_running && flit_valid
+                 && (complete != 2'(CHANNEL_BUFFER_BEATS))
+                 && ((uncommitted == 2'd0) || !counter_last);
+  assign beat_packed = flit_pop && (fill_word[WORD_INDEX_BITS-2:0] == '1);
 
-  always_ff @(posedge clk) begin
-    if (flit_pop) begin
-      buffer[fill_slot][flit_index*FLIT_BITS +: FLIT_BITS] <= flit_data;
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic word_clk;
+    logic [FLIT_BITS-1:0] word_data;
+
+    rdc_clock_gate u_gate (
+      .clk(clk),
+      .enable(flit_pop && (fill_word == WORD_INDEX_BITS'(w))),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_data <= flit_data;
     end
-    if (beat_packed) begin
-      slot_beat[fill_slot] <= counter_beat;
-    end
+
+    assign buffer[w*FLIT_BITS +: FLIT_BITS] = word_data;
   end
 
   // Issue the write address only when every beat of the burst is held
-  assign uncommitted = complete - committed;
-  assign commit_beat = slot_beat[commit_slot];
-  assign pair_ready = (uncommitted == 2'd2)
-                   && (slot_beat[!commit_slot] == commit_beat + 1'b1)
-                   && (commit_beat[6:0] != 7'h7F);
-  assign single_ready = (uncommitted == 2'd2)
-                     || ((uncommitted == 2'd1) && !(counter_running
-                                                   && counter_beat == commit_beat + 1'b1
-                                                   && commit_beat[6:0] != 7'h7F));
-  assign write_request = single_ready && (responses_owed != 4'hF);
-  assign write_address = {commit_beat, 5'd0};
+  assign joinable = !counter_last && counter_contiguous && (counter_beat[6:0] != 7'h7F);
+  assign pair_ready = (uncommitted == 2'd2) && joinable;
+  assign single_ready = (uncommitted == 2'd2) || ((uncommitted == 2'd1) && !joinable);
+  assign write_request = single_ready && counter_contiguous_known && !advance_owed
+                      && (responses_owed != 4'hF);
+  assign write_address = {counter_beat, 5'd0};
   assign write_length = pair_ready ? 8'd1 : 8'd0;
-
-  assign head_data = buffer[read_slot];
-  assign head_strobe = (AXI_DATA_BITS/8)'({STROBE_BYTES{1'b1}});
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fill_slot <= 1'b0;
-      commit_slot <= 1'b0;
+      advance_owed <= 1'b0;
+    end else begin
+      advance_owed <= write_granted && pair_ready;
+    end
+  end
+
+  // Drive the oldest committed beat only while the write data channel asks for it
+  always_comb begin
+    for (int f = 0; f < FLITS; f++) begin
+      head_data[f*FLIT_BITS +: FLIT_BITS] = ({FLIT_BITS{head_select && !read_slot}} & buffer[f*FLIT_BITS +: FLIT_BITS])
+                                          | ({FLIT_BITS{head_select && read_slot}} & buffer[(FLITS + f)*FLIT_BITS +: FLIT_BITS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_word <= '0;
       read_slot <= 1'b0;
-      flit_index <= '0;
       complete <= 2'd0;
       committed <= 2'd0;
       responses_owed <= 4'd0;
     end else begin
       if (flit_pop) begin
-        flit_index <= beat_packed ? '0 : flit_index + 1'b1;
-      end
-      if (beat_packed) begin
-        fill_slot <= !fill_slot;
-      end
-      if (write_granted && !pair_ready) begin
-        commit_slot <= !commit_slot;
+        fill_word <= fill_word + 1'b1;
       end
       if (beat_taken) begin
         read_slot <= !read_slot;

@@ -5,6 +5,7 @@ module rdc_stream_port
 (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       scan_en,
 
   input  logic [3:0]                 start,
   input  logic                       gather,
@@ -27,9 +28,9 @@ module rdc_stream_port
   output logic [2*AXI_ADDR_BITS-1:0] write_address,
   output logic [2*8-1:0]             write_length,
   input  logic [1:0]                 write_granted,
+  input  logic [1:0]                 head_select,
   input  logic [1:0]                 beat_taken,
   output logic [2*AXI_DATA_BITS-1:0] head_data,
-  output logic [2*AXI_DATA_BITS/8-1:0] head_strobe,
   input  logic [1:0]                 response,
 
   output logic                       gather_request,
@@ -76,7 +77,6 @@ module rdc_stream_port
   logic sca_head_valid;
   logic [31:0] sca_head_data;
   logic sca_pop;
-  logic ctl_head_valid;
 
   logic vec_can_send;
   logic vec_send;
@@ -131,20 +131,14 @@ module rdc_stream_port
     .pop(sca_pop)
   );
 
-  // Drop arriving tokens, returning their credits
-  rdc_link_receiver #(
-    .WIDTH(TOKEN_BITS)
-  ) u_ctl_receiver (
-    .clk(clk),
-    .reset(reset),
-    .link_up(link_up),
-    .valid_in(ctl_valid_in),
-    .data_in(ctl_token_in),
-    .credit_out(ctl_credit_out),
-    .head_valid(ctl_head_valid),
-    .head_data(),
-    .pop(ctl_head_valid)
-  );
+  // Drop arriving tokens and return each credit at once
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ctl_credit_out <= 1'b0;
+    end else begin
+      ctl_credit_out <= link_up && ctl_valid_in;
+    end
+  end
 
   rdc_link_sender #(
     .WIDTH(VEC_BITS)
@@ -184,6 +178,7 @@ module rdc_stream_port
   ) u_vector_load (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .start(start[CHANNEL_VECTOR_LOAD]),
     .base(base[CHANNEL_VECTOR_LOAD*AXI_ADDR_BITS +: AXI_ADDR_BITS]),
     .count0(count0[CHANNEL_VECTOR_LOAD*16 +: 16]),
@@ -212,6 +207,7 @@ module rdc_stream_port
   ) u_scalar_load (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .start(dense_start),
     .base(base[CHANNEL_SCALAR_LOAD*AXI_ADDR_BITS +: AXI_ADDR_BITS]),
     .count0(count0[CHANNEL_SCALAR_LOAD*16 +: 16]),
@@ -234,6 +230,7 @@ module rdc_stream_port
   rdc_gather_queue u_gather (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .start(gather_start),
     .base(base[CHANNEL_SCALAR_LOAD*AXI_ADDR_BITS +: AXI_ADDR_BITS]),
     .count(count0[CHANNEL_SCALAR_LOAD*16 +: 16]),
@@ -269,6 +266,7 @@ module rdc_stream_port
   ) u_vector_store (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .start(start[CHANNEL_VECTOR_STORE]),
     .base(base[CHANNEL_VECTOR_STORE*AXI_ADDR_BITS +: AXI_ADDR_BITS]),
     .count0(count0[CHANNEL_VECTOR_STORE*16 +: 16]),
@@ -284,9 +282,9 @@ module rdc_stream_port
     .write_address(write_address[0 +: AXI_ADDR_BITS]),
     .write_length(write_length[0 +: 8]),
     .write_granted(write_granted[0]),
+    .head_select(head_select[0]),
     .beat_taken(beat_taken[0]),
     .head_data(head_data[0 +: AXI_DATA_BITS]),
-    .head_strobe(head_strobe[0 +: AXI_DATA_BITS/8]),
     .response(response[0])
   );
 
@@ -296,6 +294,7 @@ module rdc_stream_port
   ) u_scalar_store (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .start(start[CHANNEL_SCALAR_STORE]),
     .base(base[CHANNEL_SCALAR_STORE*AXI_ADDR_BITS +: AXI_ADDR_BITS]),
     .count0(count0[CHANNEL_SCALAR_STORE*16 +: 16]),
@@ -311,9 +310,9 @@ module rdc_stream_port
     .write_address(write_address[AXI_ADDR_BITS +: AXI_ADDR_BITS]),
     .write_length(write_length[8 +: 8]),
     .write_granted(write_granted[1]),
+    .head_select(head_select[1]),
     .beat_taken(beat_taken[1]),
     .head_data(head_data[AXI_DATA_BITS +: AXI_DATA_BITS]),
-    .head_strobe(head_strobe[AXI_DATA_BITS/8 +: AXI_DATA_BITS/8]),
     .response(response[1])
   );
 

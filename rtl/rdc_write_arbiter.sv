@@ -12,7 +12,7 @@ module rdc_write_arbiter
   input  logic [REQUESTERS*8-1:0]               request_length,
   output logic [REQUESTERS-1:0]                 granted,
   input  logic [REQUESTERS*AXI_DATA_BITS-1:0]   head_data,
-  input  logic [REQUESTERS*AXI_DATA_BITS/8-1:0] head_strobe,
+  output logic [REQUESTERS-1:0]                 head_select,
   output logic [REQUESTERS-1:0]                 beat_taken,
 
   output logic                                  write_valid,
@@ -22,15 +22,13 @@ module rdc_write_arbiter
   input  logic                                  write_ready,
   input  logic [AXI_ID_BITS-1:0]                data_id,
   input  logic                                  data_take,
-  output logic [AXI_DATA_BITS-1:0]              data,
-  output logic [AXI_DATA_BITS/8-1:0]            strobe
+  output logic [AXI_DATA_BITS-1:0]              data
 );
 
   localparam int INDEX_BITS = $clog2(REQUESTERS);
 
   logic [REQUESTERS-1:0] grant;
   logic [INDEX_BITS-1:0] grant_index;
-  logic [INDEX_BITS-1:0] data_index;
   logic take;
 
   // The requester index is the AXI4 ID
@@ -47,20 +45,27 @@ module rdc_write_arbiter
 
   assign write_valid = request != '0;
   assign write_id = AXI_ID_BITS'(grant_index);
-  assign write_address = request_address[grant_index*AXI_ADDR_BITS +: AXI_ADDR_BITS];
-  assign write_length = request_length[grant_index*8 +: 8];
   assign take = write_valid && write_ready;
   assign granted = take ? grant : '0;
 
-  // Read the oldest committed beat of the channel that owns the next data
-  assign data_index = data_id[INDEX_BITS-1:0];
-  assign data = head_data[data_index*AXI_DATA_BITS +: AXI_DATA_BITS];
-  assign strobe = head_strobe[data_index*(AXI_DATA_BITS/8) +: AXI_DATA_BITS/8];
-
   always_comb begin
+    write_address = '0;
+    write_length = '0;
     for (int i = 0; i < REQUESTERS; i++) begin
-      beat_taken[i] = data_take && (data_index == INDEX_BITS'(i));
+      write_address = write_address | ({AXI_ADDR_BITS{grant[i]}} & request_address[i*AXI_ADDR_BITS +: AXI_ADDR_BITS]);
+      write_length = write_length | ({8{grant[i]}} & request_length[i*8 +: 8]);
     end
   end
+
+  // Each store channel drives its oldest committed beat only while selected, so the beats merge by OR
+  always_comb begin
+    data = '0;
+    for (int i = 0; i < REQUESTERS; i++) begin
+      head_select[i] = data_id == AXI_ID_BITS'(i);
+      data = data | head_data[i*AXI_DATA_BITS +: AXI_DATA_BITS];
+    end
+  end
+
+  assign beat_taken = data_take ? head_select : '0;
 
 endmodule

@@ -64,8 +64,9 @@ prefix: ``north_``, ``east_``, ``south_`` or ``west_`` on the tile, and
      - 1
      - the peer is out of reset and ready
 
-A flit is valid for exactly one cycle. Every ``_out`` signal comes from a
-register. A sender holds 0 to 4 credits for each network and sends a flit
+A flit is valid for exactly one cycle. The data signals carry a flit only in
+a cycle where their valid is high, and can change in other cycles. Every
+``_out`` signal comes from a register. A sender holds 0 to 4 credits for each network and sends a flit
 only while it holds at least one; each flit sent uses one credit. The link
 is up in a cycle where both ``P_up_out`` and ``P_up_in`` are high. The link
 protocol, including what happens when it goes down, is in the specification
@@ -128,8 +129,12 @@ While ``config_run`` is low, the switch moves no flit, the address
 generators issue nothing and the compute unit does not fire. Input FIFOs keep
 their flits and return no credits for them, and flits that arrive are stored
 as usual. The link ``up`` protocol runs regardless of ``config_run``.
-A configuration write while ``config_run`` is high takes effect in the next
-cycle; the loader never does this (see Loader).
+The tile registers ``config_valid``, ``config_address``, ``config_data`` and
+``config_run`` at its boundary and ignores a write presented during reset. A
+configuration write takes effect two cycles after it is presented, and a
+change of ``config_run`` one cycle after. A loader that raises ``config_run``
+in the cycle after its last write therefore starts the tile with its complete
+configuration. The loader never writes while ``config_run`` is high.
 
 Tile configuration map
 ----------------------

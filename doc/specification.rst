@@ -149,11 +149,16 @@ signals).
   therefore returns at most 4 cycles after its flit was sent, and 4 entries
   sustain one flit per cycle.
 - Each side drives ``up`` from a register. It holds ``up`` low while it is in
-  reset and for 8 cycles after. In a cycle where its own or its peer's
-  ``up`` is low, a side empties its input FIFOs, drops arriving flits and
-  credits, and holds its credits at zero. A sender loads 4 credits in the
-  first cycle where both ``up`` wires are high.
-- Flits in flight when a link goes down are lost. Software must restart the
+  reset and for 8 cycles after. Each side also keeps its link state in a
+  register, which is high in a cycle when both ``up`` wires were high in the
+  cycle before, and low while the side is in reset. Both sides sample the
+  same two wires at the same edge, so they agree on the link state in every
+  cycle except the one after a reset of either side.
+- In a cycle where its link state is low, a side empties its input FIFOs,
+  drops arriving flits and credits, and holds its credits at zero. A sender
+  loads 4 credits in the first cycle where its link state is high.
+- Flits in flight when a link goes down are lost. This includes a flit sent
+  in the cycle after the peer entered reset. Software must restart the
   streams on both sides of a link that went down.
 - A flit that waits in an input FIFO for an output whose link is down is
   kept, and leaves on that output once the link is up again. Drain or reset
@@ -161,7 +166,8 @@ signals).
 
 The Murphi model of the link (``model/link.m``) checks credit conservation,
 in-order delivery without loss or duplication while the link stays up, that
-both sides load their credits in the same cycle, and that a sender waits at
+both sides load their credits in the same cycle, that the two link states
+differ only in the cycle after a reset, and that a sender waits at
 most 2 cycles for a credit when its peer takes every flit. A 3-entry FIFO
 with 4 credits overflows in the model, and 2 credits do not sustain one flit
 per cycle. The 8-cycle ``up`` hold is margin: the model also passes with a

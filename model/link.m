@@ -34,6 +34,7 @@ type
   Port: record
     up: boolean;
     hold: Hold;
+    link: boolean;
 
     credits: Credit;
     loaded: boolean;
@@ -64,19 +65,19 @@ begin
   endif;
 end;
 
-function link_up(): boolean;
+function both_up(): boolean;
 begin
-  return port[SIDE_A].up & port[SIDE_B].up;
+  return port[SIDE_A].link & port[SIDE_B].link;
 end;
 
 function can_send(side: Side): boolean;
 begin
-  return link_up() & port[side].credits > 0;
+  return port[side].link & port[side].credits > 0;
 end;
 
 function head_valid(side: Side): boolean;
 begin
-  return link_up() & (port[side].count > 0 | port[peer(side)].valid_out);
+  return port[side].link & (port[side].count > 0 | port[peer(side)].valid_out);
 end;
 
 -- Clear a port's link state
@@ -99,7 +100,6 @@ end;
 procedure clock(reset: Inputs; send: Inputs; pop: Inputs);
 var
   old: array [Side] of Port;
-  link: boolean;
   other: Side;
   arrival: boolean;
   head: Flit;
@@ -108,7 +108,6 @@ var
   credits: 0..CREDITS+1;
 begin
   old := port;
-  link := old[SIDE_A].up & old[SIDE_B].up;
 
   for side: Side do
     other := peer(side);
@@ -117,8 +116,12 @@ begin
     if reset[side] then
       port[side].up := false;
       port[side].hold := 0;
+      port[side].link := false;
       clear_link(port[side]);
     else
+      -- Link register, sampled from the same two up wires on both sides
+      port[side].link := old[side].up & old[other].up;
+
       -- Up register and its hold after reset
       if !old[side].up then
         if old[side].hold = UP_DELAY-1 then
@@ -129,7 +132,7 @@ begin
         endif;
       endif;
 
-      if !link then
+      if !old[side].link then
         clear_link(port[side]);
       elsif !old[side].loaded then
         -- First cycle of the link: nothing may be in flight yet
@@ -220,25 +223,26 @@ begin
     endif;
   endfor;
 
-  -- Mark every flit that outlives a link going down
-  if !(port[SIDE_A].up & port[SIDE_B].up) then
-    for side: Side do
-      if port[side].valid_out then
-        port[side].data_out.stale := true;
+  -- Mark every flit that outlives a link going down at its receiver
+  for side: Side do
+    if !port[side].link then
+      if port[peer(side)].valid_out then
+        port[peer(side)].data_out.stale := true;
       endif;
       for slot: Slot do
         if slot < port[side].count then
           port[side].fifo[slot].stale := true;
         endif;
       endfor;
-    endfor;
-  endif;
+    endif;
+  endfor;
 end;
 
 startstate "both sides after reset"
   for side: Side do
     port[side].up := false;
     port[side].hold := 0;
+    port[side].link := false;
     clear_link(port[side]);
   endfor;
 end;
@@ -271,7 +275,7 @@ end;
 -- Credits, flits and FIFO entries add up to the credits loaded
 invariant "credit conservation"
   forall side: Side do
-    (link_up() & port[side].loaded) ->
+    (both_up() & port[side].loaded) ->
       port[side].credits
       + (port[side].valid_out ? 1 : 0)
       + port[peer(side)].count
@@ -281,28 +285,37 @@ invariant "credit conservation"
 -- Four credits carry one flit per cycle
 invariant "full rate while the consumer keeps up"
   forall side: Side do
-    (link_up() & port[side].loaded & port[side].steady) -> port[side].credits > 0
+    (both_up() & port[side].loaded & port[side].steady) -> port[side].credits > 0
   end;
 
 -- Both sides see the link come up together
 invariant "credits load on both sides together"
-  link_up() -> port[SIDE_A].loaded = port[SIDE_B].loaded;
+  both_up() -> port[SIDE_A].loaded = port[SIDE_B].loaded;
+
+-- Only a reset makes the two link registers differ, for one cycle
+invariant "link state differs only after a reset"
+  forall side: Side do
+    (port[side].link & !port[peer(side)].link) -> !port[peer(side)].up
+  end;
 
 liveness "link comes up"
-  link_up() & port[SIDE_A].loaded;
+  both_up() & port[SIDE_A].loaded;
 
 -- Corner cases the checks must reach
 cover "FIFO full"
   port[SIDE_A].count = FIFO_DEPTH;
 
 cover "sender out of credits"
-  link_up() & port[SIDE_A].loaded & port[SIDE_A].credits = 0;
+  both_up() & port[SIDE_A].loaded & port[SIDE_A].credits = 0;
 
 cover "longest credit wait"
   port[SIDE_A].wait = WAIT_LIMIT;
 
 cover "link down with flits stored"
-  !link_up() & port[SIDE_A].count > 0;
+  !port[SIDE_A].link & port[SIDE_A].count > 0;
 
 cover "link down with a credit on the wire"
-  !link_up() & port[SIDE_A].credit_out;
+  !port[SIDE_B].link & port[SIDE_A].credit_out;
+
+cover "flit sent to a peer in reset"
+  port[SIDE_A].link & !port[SIDE_B].link & port[SIDE_A].valid_out;

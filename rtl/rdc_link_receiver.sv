@@ -5,8 +5,7 @@ module rdc_link_receiver
 #(
   parameter int WIDTH = 32,
   localparam int DEPTH = LINK_FIFO_DEPTH,
-  localparam int INDEX_BITS = $clog2(DEPTH),
-  localparam int COUNT_BITS = $clog2(DEPTH + 1)
+  localparam int INDEX_BITS = $clog2(DEPTH)
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -22,44 +21,44 @@ module rdc_link_receiver
   logic [WIDTH-1:0]      entries [DEPTH];
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS-1:0] write_index;
-  logic [COUNT_BITS-1:0] count;
+  logic [DEPTH-1:0]      occupancy;
   logic                  empty;
   logic                  full;
-  logic                  store;
-  logic                  take;
 
   // Bypass the FIFO when it is empty
-  assign empty = (count == '0);
-  assign full = (count == COUNT_BITS'(DEPTH));
+  // The occupancy is a thermometer code, so empty and full come straight from flip-flops.
+  assign empty = !occupancy[0];
+  assign full = occupancy[DEPTH-1];
   assign head_valid = link_up && (!empty || valid_in);
   assign head_data = empty ? data_in : entries[read_index];
-  assign store = link_up && valid_in && !(empty && pop);
-  assign take = pop && !empty;
 
   // Entry storage
-  // Write every arrival into the entry at the write index, so the late pop stays out of the
-  // write enable. A flit that moves on at once leaves the write index where it was.
+  // Write data_in into the free entry at the write index in every cycle, flit or not. The index
+  // advances only for a stored arrival, so the valid and the pop both stay out of the 64-bit
+  // write enables.
   always_ff @(posedge clk) begin
-    if (valid_in && !full) begin
+    if (!full) begin
       entries[write_index] <= data_in;
     end
   end
 
   // Pointers and occupancy
-  // The depth is a power of two, so the indexes wrap by themselves.
+  // Both outcomes of the move decision are formed from registers and valid_in, so the late pop
+  // only selects between them. The depth is a power of two, so the indexes wrap by themselves.
   always_ff @(posedge clk) begin
     if (reset || !link_up) begin
       read_index <= '0;
       write_index <= '0;
-      count <= '0;
-    end else begin
-      if (store) begin
-        write_index <= write_index + 1'b1;
+      occupancy <= '0;
+    end else if (pop) begin
+      read_index <= read_index + INDEX_BITS'(!empty);
+      write_index <= write_index + INDEX_BITS'(valid_in && !empty);
+      if (!empty && !valid_in) begin
+        occupancy <= occupancy >> 1;
       end
-      if (take) begin
-        read_index <= read_index + 1'b1;
-      end
-      count <= count + COUNT_BITS'(store) - COUNT_BITS'(take);
+    end else if (valid_in) begin
+      write_index <= write_index + 1'b1;
+      occupancy <= {occupancy[DEPTH-2:0], 1'b1};
     end
   end
 
@@ -76,7 +75,7 @@ module rdc_link_receiver
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!pop || head_valid);
-      assert (!(store && full));
+      assert (!(link_up && valid_in && full));
     end
   end
 

@@ -3,8 +3,7 @@
 module rdc_link_sender
   import rdc_pkg::*;
 #(
-  parameter int WIDTH = 32,
-  localparam int CREDIT_BITS = $clog2(LINK_CREDITS + 1)
+  parameter int WIDTH = 32
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -17,10 +16,12 @@ module rdc_link_sender
   output logic [WIDTH-1:0] data_out
 );
 
-  logic [CREDIT_BITS-1:0] credits;
-  logic                   loaded;
+  logic [LINK_CREDITS-1:0] credits;
+  logic                    loaded;
 
-  assign can_send = link_up && (credits != '0);
+  // Keep the credits as a thermometer code
+  // A send or a returned credit is then a shift, and can_send needs only the lowest bit.
+  assign can_send = link_up && credits[0];
 
   // Credits and valid
   // Load the credits at the end of the first cycle in which the link is up. Both sides see that
@@ -31,18 +32,24 @@ module rdc_link_sender
       loaded <= 1'b0;
       valid_out <= 1'b0;
     end else if (!loaded) begin
-      credits <= CREDIT_BITS'(LINK_CREDITS);
+      credits <= '1;
       loaded <= 1'b1;
       valid_out <= 1'b0;
     end else begin
-      credits <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_in);
       valid_out <= send;
+      if (send && !credit_in) begin
+        credits <= credits >> 1;
+      end else if (credit_in && !send) begin
+        credits <= {credits[LINK_CREDITS-2:0], 1'b1};
+      end
     end
   end
 
   // Flit data
+  // Load the data whenever a send is possible rather than on the send itself. The data enable
+  // then comes from registers, and the late send drives only the valid and the credits.
   always_ff @(posedge clk) begin
-    if (send) begin
+    if (can_send) begin
       data_out <= send_data;
     end
   end
@@ -51,7 +58,7 @@ module rdc_link_sender
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!send || can_send);
-      assert (!(link_up && loaded && credit_in && !send && credits == CREDIT_BITS'(LINK_CREDITS)));
+      assert (!(link_up && loaded && credit_in && !send && credits[LINK_CREDITS-1]));
     end
   end
 

@@ -28,6 +28,15 @@ module rdc_link_state
     end
   end
 
-  assign link_up = up_out && up_in;
+  // Register the link state
+  // The peer samples the same two up registers at the same edge, so both sides agree on the
+  // link state unless one of them is in reset. That keeps the up pin out of the move decision.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_up <= 1'b0;
+    end else begin
+      link_up <= up_out && up_in;
+    end
+  end
 
 endmodule

@@ -70,8 +70,8 @@ module rdc_switch
   localparam logic [PORTS-1:0][2:0] SOURCE_CODE =
     {SOURCE_LOCAL, SOURCE_WEST, SOURCE_SOUTH, SOURCE_EAST, SOURCE_NORTH};
 
-  // Every network is carried at the vector width inside; the narrower ones leave their upper
-  // bits at zero and synthesis removes them.
+  // Carry every network at the vector width inside. The narrower networks leave their upper
+  // bits at zero, and synthesis removes them.
   logic [LINKS-1:0]                             link_up;
   logic [NETWORKS-1:0][ROUTE_BITS-1:0]          route;
   logic [NETWORKS-1:0][PORTS-1:0]               head_valid;
@@ -249,10 +249,10 @@ module rdc_switch
 
   // Route select and credit check
   for (genvar network = 0; network < NETWORKS; network++) begin : g_network
-    logic [PORTS-1:0][PORTS-1:0] selects;
-    logic [PORTS-1:0]            wanted;
-    logic [PORTS-1:0]            blocked;
-    logic [PORTS-1:0]            moves;
+    logic [PORTS-1:0][PORTS-1:0]    selects;
+    logic [PORTS-1:0][PORTS-1:0]    selected_by;
+    logic [PORTS-1:0]               ready;
+    logic [PORTS-1:0]               moves;
     logic [PORTS-1:0][VEC_BITS-1:0] moving_data;
 
     // Decode each output's source code
@@ -260,22 +260,19 @@ module rdc_switch
       for (genvar input_port = 0; input_port < PORTS; input_port++) begin : g_input
         assign selects[output_port][input_port] =
           (route[network][3*output_port +: 3] == SOURCE_CODE[input_port]);
+        assign selected_by[input_port][output_port] = selects[output_port][input_port];
       end
     end
 
-    // Move an input only when every output that selects it holds a credit
-    always_comb begin
-      for (int input_port = 0; input_port < PORTS; input_port++) begin
-        wanted[input_port] = 1'b0;
-        blocked[input_port] = 1'b0;
-        for (int output_port = 0; output_port < PORTS; output_port++) begin
-          wanted[input_port] |= selects[output_port][input_port];
-          blocked[input_port] |= selects[output_port][input_port] && !can_send[network][output_port];
-        end
-      end
+    // Find the inputs whose every selecting output holds a credit
+    // Routes, credits and link state are all registers, so the head valid of each input is the
+    // only late term of its pop.
+    for (genvar input_port = 0; input_port < PORTS; input_port++) begin : g_ready
+      assign ready[input_port] = run && (|selected_by[input_port]) &&
+                                 !(|(selected_by[input_port] & ~can_send[network]));
     end
 
-    assign pop[network] = {PORTS{run}} & head_valid[network] & wanted & ~blocked;
+    assign pop[network] = ready & head_valid[network];
 
     // Send on every output whose source moves
     always_comb begin

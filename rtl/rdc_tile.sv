@@ -123,6 +123,7 @@ module rdc_tile
   logic [31:0]                   read_counter0;
   logic [31:0]                   read_counter1;
   logic [31:0]                   read_counter2;
+  logic                          run;
   logic                          vec_to_compute;
   logic                          read_to_switch;
 
@@ -176,7 +177,7 @@ module rdc_tile
   logic [VEC_BITS-1:0]           memory_read_data;
   logic                          memory_read_pop;
 
-  // Chains are stitched after placement
+  // Drive the chain outputs low until the chains are stitched
   assign scan_out = '0;
 
   // Configuration registers
@@ -186,6 +187,8 @@ module rdc_tile
     .config_valid(config_valid),
     .config_address(config_address),
     .config_data(config_data),
+    .config_run(config_run),
+    .run(run),
     .vector_route(vector_route),
     .scalar_route(scalar_route),
     .control_route(control_route),
@@ -295,7 +298,7 @@ module rdc_tile
   rdc_switch u_switch (
     .clk(clk),
     .reset(reset),
-    .run(config_run),
+    .run(run),
     .vector_route(vector_route[14:0]),
     .scalar_route(scalar_route[14:0]),
     .control_route(control_route[14:0]),
@@ -353,7 +356,7 @@ module rdc_tile
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .run(config_run),
+    .run(run),
     .compute_config(compute_config),
     .accumulate_config(accumulate_config),
     .local_config(local_config),
@@ -379,7 +382,7 @@ module rdc_tile
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .run(config_run),
+    .run(run),
     .local_config(local_config),
     .memory_config(memory_config),
     .write_base(write_base),

@@ -8,7 +8,9 @@ module rdc_tile_config
   input  logic        config_valid,
   input  logic [7:0]  config_address,
   input  logic [31:0] config_data,
+  input  logic        config_run,
 
+  output logic        run,
   output logic [31:0] vector_route,
   output logic [31:0] scalar_route,
   output logic [31:0] control_route,
@@ -65,15 +67,38 @@ module rdc_tile_config
     32'h0000_7FFF
   };
 
+  logic                   write_valid;
+  logic [7:0]             write_address;
+  logic [31:0]            write_data;
   logic [WORDS-1:0][31:0] words;
+
+  // Register the write port and run at the tile boundary
+  // The loader drives them from registers in the strip, and both fan out across the tile. A
+  // write takes effect two cycles after it is presented, and run one cycle after it changes.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+      run <= 1'b0;
+    end else begin
+      write_valid <= config_valid;
+      run <= config_run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_valid) begin
+      write_address <= config_address;
+      write_data <= config_data;
+    end
+  end
 
   // Write the listed words, ignore the rest
   for (genvar word = 0; word < WORDS; word++) begin : g_word
     always_ff @(posedge clk) begin
       if (reset) begin
         words[word] <= '0;
-      end else if (config_valid && config_address == ADDRESS[word]) begin
-        words[word] <= config_data & KEPT_BITS[word];
+      end else if (write_valid && write_address == ADDRESS[word]) begin
+        words[word] <= write_data & KEPT_BITS[word];
       end
     end
   end

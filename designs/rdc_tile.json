@@ -72,8 +72,20 @@
     "seconds": 40,
     "instance": "dut.u_tile_0_0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=compute",
+      "+test=banking",
+      "+test=full_rate",
+      "+test=buffer_lag",
+      "+test=gather",
+      "+test=streams",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=reset_link",
+      "+test=scan"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rdc_model.py",

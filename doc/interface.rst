@@ -6,7 +6,7 @@ and of the tile ``rdc_tile``. Where two requests can meet on one address or
 one resource, the outcome is stated here. Behaviour inside the units is in
 the specification.
 
-The sizing parameter ``LANES`` lives in the package ``rdc_pkg`` and is 2. A
+The sizing parameter ``LANES`` lives in the package ``rdc_pkg`` and is 1. A
 lane word is 32 bits, so a vector is ``VEC_BITS`` = 32 x ``LANES`` bits.
 
 Conventions

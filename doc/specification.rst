@@ -32,8 +32,10 @@ Levels and parameters
      - eight ``rdc_tile`` (one hardened layout placed eight times, all R0)
        and the shared logic
 
-``LANES`` in ``rdc_pkg`` is 2 (the architecture allows 1 to 3). Peak
-throughput is 8 x ``LANES`` = 16 lane operations per cycle, where a lane
+``LANES`` in ``rdc_pkg`` is 1. The architecture allows 1 to 3, and one lane
+comes nearest the planned 28,000 cells a tile (runs, First synthesis and the
+choice of LANES). Peak throughput is 8 x ``LANES`` = 8 lane operations per
+cycle, where a lane
 operation is one BF16 multiply with its FP32 accumulate.
 
 Clocks
@@ -319,7 +321,8 @@ Linear banking puts lane *i* at address + *i*. Strided banking puts it at
 address + *i* x ``lane_stride``; the lanes fall in distinct banks exactly
 when ``lane_stride`` mod 4 is 1, 2 or 3 for two lanes (1 or 3 for three
 lanes). Duplicated banking writes every word to both copies, so any two words
-can be read in one cycle; it is defined for ``LANES`` = 2. If two lanes of
+can be read in one cycle. It serves two lanes; with one lane, reads use the
+first copy. If two lanes of
 one access map to one bank, the bank is addressed by the lower lane, and the
 higher lane reads that word or, for a write, is not written. A ``lane_stride``
 of 0 falls under the same rule. Lane addresses wrap modulo the buffer size,

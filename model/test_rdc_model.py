@@ -10,6 +10,7 @@ from fractions import Fraction
 import numpy
 import pytest
 
+import make_cases
 import rdc_model as model
 
 MODEL_DIRECTORY = os.path.dirname(os.path.abspath(__file__))
@@ -494,6 +495,7 @@ def test_fmac_file_and_rounding_coverage():
 
 def test_workload_files():
     print("cases: workload results against numpy.float32 in the same order")
+    lanes = make_cases.WORKLOAD_LANES
     a_rows = {}
     for name in ("lower", "upper"):
         words = read_hex(f"workload_a_{name}.hex")
@@ -502,13 +504,14 @@ def test_workload_files():
         a_rows[name] = [words[m * 256:(m + 1) * 256] for m in range(32)]
     for column in range(4):
         words = read_hex(f"workload_b_col{column}.hex")
-        assert len(words) == 2 * 256 * 2
-        blocks = [[words[(j * 256 + k) * 2:(j * 256 + k) * 2 + 2] for k in range(256)] for j in range(2)]
+        assert len(words) == 2 * 256 * lanes
+        blocks = [[words[(j * 256 + k) * lanes:(j * 256 + k + 1) * lanes] for k in range(256)]
+                  for j in range(2)]
         for name in ("upper", "lower"):
             results = read_hex(f"workload_c_{name}_col{column}.hex")
-            assert len(results) == 2 * 32 * 2
+            assert len(results) == 2 * 32 * lanes
             for index in range(len(results)):
-                j, m, lane = index // 64, index // 2 % 32, index % 2
+                j, m, lane = index // (32 * lanes), index // lanes % 32, index % lanes
                 expected = numpy_fmac([vector[lane] for vector in blocks[j]], a_rows[name][m])
                 assert results[index] == expected, (name, column, j, m, lane)
             assert all(0 < model.fp32_exponent(word) < 0xFF for word in results)

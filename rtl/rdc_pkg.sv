@@ -3,7 +3,7 @@
 package rdc_pkg;
 
   // Sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int VEC_BITS = 32 * LANES;
   localparam int TOKEN_BITS = 8;
   localparam int TILE_ROWS = 2;

@@ -89,7 +89,8 @@
   "spec": "doc/specification.rst",
   "model": "model/rdc_model.py",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "rdc_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: all test model cases model-test sim bench-tile bench-cluster early signoff
+.PHONY: all test model cases model-test sim bench-tile bench-cluster early-tile early-cluster xcheck xcheck-bad
 
 all: place-tile place-cluster
 
@@ -31,5 +31,25 @@ bench-tile:
 
 bench-cluster:
 	$(SIGNOFF) run signoff/rdc_cluster.toml --only lock,design,bench --out $(BUILD)/signoff/bench-cluster
+
+# Four-state reset check (Icarus), and the fault it must catch
+xcheck:
+	@bash scripts/own_check.sh xcheck bash tests/xcheck/run_xcheck.sh
+
+xcheck-bad:
+	@if bash tests/xcheck/run_xcheck.sh tests/cases/xcheck_bad.patch; then \
+	  echo "xcheck-bad: the check passed a design with an unreset control register"; exit 1; fi
+	@echo "xcheck-bad: PASS, the check failed on the deliberate bug as expected"
+
+# Constraints and taps before routing
+early-tile: $(BUILD)/rdc_tile/3_place/3_place.odb
+	$(SIGNOFF) run signoff/rdc_tile.toml --early $< --out $(BUILD)/signoff/early-tile
+
+early-cluster: $(BUILD)/rdc_cluster/1_synth/rdc_cluster.v
+	$(SIGNOFF) run signoff/rdc_cluster.toml --early $< --out $(BUILD)/signoff/early-cluster
+
+# Continuous integration
+test: model-test xcheck xcheck-bad bench-tile bench-cluster ci-flow early-tile early-cluster
+	@echo "test: PASS"
 
 include flow/flow.mk

@@ -67,7 +67,7 @@ module rdc_switch
   localparam int VECTOR = 0;
   localparam int SCALAR = 1;
   localparam int CONTROL = 2;
-  localparam logic [PORTS-1:0][2:0] SOURCE_CODE =
+  localparam logic [3*PORTS-1:0] SOURCE_CODE =
     {SOURCE_LOCAL, SOURCE_WEST, SOURCE_SOUTH, SOURCE_EAST, SOURCE_NORTH};
 
   // Carry every network at the vector width inside. The narrower networks leave their upper
@@ -259,7 +259,7 @@ module rdc_switch
     for (genvar output_port = 0; output_port < PORTS; output_port++) begin : g_output
       for (genvar input_port = 0; input_port < PORTS; input_port++) begin : g_input
         assign selects[output_port][input_port] =
-          (route[network][3*output_port +: 3] == SOURCE_CODE[input_port]);
+          (route[network][3*output_port +: 3] == SOURCE_CODE[3*input_port +: 3]);
         assign selected_by[input_port][output_port] = selects[output_port][input_port];
       end
     end
@@ -280,7 +280,7 @@ module rdc_switch
         moves[output_port] = |(selects[output_port] & pop[network]);
         moving_data[output_port] = '0;
         for (int input_port = 0; input_port < PORTS; input_port++) begin
-          if (selects[output_port][input_port]) begin
+          if (1'(selects[output_port] >> input_port)) begin
             moving_data[output_port] |= head_data[network][input_port];
           end
         end

@@ -31,7 +31,7 @@ module rdc_tile_config
   localparam int WORDS = 15;
 
   // Word addresses and the bits each word keeps
-  localparam logic [WORDS-1:0][7:0] ADDRESS = {
+  localparam logic [8*WORDS-1:0] ADDRESS = {
     CONFIG_READ_COUNTER2,
     CONFIG_READ_COUNTER1,
     CONFIG_READ_COUNTER0,
@@ -49,7 +49,7 @@ module rdc_tile_config
     CONFIG_VECTOR_ROUTE
   };
 
-  localparam logic [WORDS-1:0][31:0] KEPT_BITS = {
+  localparam logic [32*WORDS-1:0] KEPT_BITS = {
     32'h07FF_07FF,
     32'h07FF_07FF,
     32'h07FF_07FF,
@@ -97,8 +97,8 @@ module rdc_tile_config
     always_ff @(posedge clk) begin
       if (reset) begin
         words[word] <= '0;
-      end else if (write_valid && write_address == ADDRESS[word]) begin
-        words[word] <= write_data & KEPT_BITS[word];
+      end else if (write_valid && write_address == ADDRESS[8*word +: 8]) begin
+        words[word] <= write_data & KEPT_BITS[32*word +: 32];
       end
     end
   end

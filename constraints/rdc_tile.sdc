@@ -1,0 +1,81 @@
+# Tile constraints
+
+# Select the mode
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+# Core clock
+# In the test modes the tile clock is one of the shift phases, whose period is four test clock cycles.
+if {$mode in {shift capture}} {
+  set period 40000
+} else {
+  set period 1111
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Test enable by mode
+# scan_en is held only in the sign-off modes. The flow leaves it free, so that
+# shift paths are repaired for hold together with the functional ones.
+if {$mode in {func capture}} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical view, so it gets twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# Port loads and drivers
+# Drivers are left out while the timing views are written, because
+# write_timing_model would add the driver's delay to every arc of the view.
+set_load 5 [all_outputs]
+if {![info exists ::write_views] || !$::write_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$mode in {shift capture}} {
+  set budget [expr {0.3 * $period}]
+  set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$outside -max $budget [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+} else {
+  # Switch ports
+  # Each link leaves 640 ps outside the tile in both directions, so that one
+  # tile serves inner and edge positions in the cluster.
+  set link_inputs [get_ports {north_*_in* east_*_in* south_*_in* west_*_in*}]
+  set link_outputs [get_ports {north_*_out* east_*_out* south_*_out* west_*_out*}]
+  set_input_delay {*}$outside -max 640 $link_inputs
+  set_input_delay {*}$outside -min 0 $link_inputs
+  set_output_delay {*}$outside -max 640 $link_outputs
+  set_output_delay {*}$outside -min 0 $link_outputs
+
+  # Configuration, reset and test
+  # These are driven from registers in the shared strip.
+  set control_inputs [get_ports {config_* reset scan_en scan_in*}]
+  set_input_delay {*}$outside -max 500 $control_inputs
+  set_input_delay {*}$outside -min 0 $control_inputs
+  set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+}

@@ -1,0 +1,33 @@
+# Tile views for the cluster
+
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count 4
+set corner $::env(CORNER)
+set role [dict get {SS slow TT typical FF fast} $corner]
+set out_dir $build_dir/views
+file mkdir $out_dir
+
+# Load one corner only
+# With several corners loaded, every view would take the slow clock-to-output
+# delays, which hides hold misses at the cluster.
+read_db $build_dir/$view_source
+foreach lib [concat [corner_libs $corner] [macro_libs $corner]] {
+  read_liberty $lib
+}
+
+# Read the functional constraints without port drivers
+# write_timing_model would otherwise count the driver into every arc.
+set ::write_views 1
+set ::SIGNOFF_MODE func
+read_sdc $root_dir/constraints/$top.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Write the timing model and, once, the abstract
+write_timing_model -library_name ${top}_$role $out_dir/${top}_$role.lib
+puts "views: wrote ${top}_$role.lib"
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
+  puts "views: wrote $top.lef"
+}

@@ -156,6 +156,11 @@ signals).
   cycle before, and low while the side is in reset. Both sides sample the
   same two wires at the same edge, so they agree on the link state in every
   cycle except the one after a reset of either side.
+- A sender takes a flit off its credit count in the cycle after it sends it,
+  from its registered valid, and can send while its count less the flit sent
+  in the previous cycle is above zero. So no link input reaches a credit
+  counter, and a flit that crosses the tile needs only the bypass, the route
+  mux and the output register in its cycle.
 - In a cycle where its link state is low, a side empties its input FIFOs,
   drops arriving flits and credits, and holds its credits at zero. A sender
   loads 4 credits in the first cycle where its link state is high.

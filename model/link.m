@@ -70,9 +70,19 @@ begin
   return port[SIDE_A].link & port[SIDE_B].link;
 end;
 
+-- Credits left after the flit on the wire, which the count takes off a cycle late
+function available(state: Port): Credit;
+begin
+  if state.valid_out then
+    return state.credits - 1;
+  else
+    return state.credits;
+  endif;
+end;
+
 function can_send(side: Side): boolean;
 begin
-  return port[side].link & port[side].credits > 0;
+  return port[side].link & available(port[side]) > 0;
 end;
 
 function head_valid(side: Side): boolean;
@@ -148,10 +158,12 @@ begin
         port[side].expected := 0;
         port[side].steady := true;
       else
-        -- Sender
+        -- Sender: take off the flit sent in the cycle before
         credits := old[side].credits;
-        if send[side] then
+        if old[side].valid_out then
           credits := credits - 1;
+        endif;
+        if send[side] then
           port[side].data_out.sequence := old[side].next_sequence;
           port[side].data_out.stale := false;
           port[side].next_sequence := (old[side].next_sequence + 1) % SEQUENCE_MODULUS;
@@ -213,7 +225,7 @@ begin
       if !pop[other] & (old[other].count > 0 | old[side].valid_out) then
         port[side].steady := false;
         port[side].wait := 0;
-      elsif old[side].credits > 0 then
+      elsif available(old[side]) > 0 then
         port[side].wait := 0;
       elsif old[side].wait = WAIT_LIMIT then
         error "sender waits too long although its peer takes every flit";
@@ -277,7 +289,6 @@ invariant "credit conservation"
   forall side: Side do
     (both_up() & port[side].loaded) ->
       port[side].credits
-      + (port[side].valid_out ? 1 : 0)
       + port[peer(side)].count
       + (port[peer(side)].credit_out ? 1 : 0) = CREDITS
   end;
@@ -285,7 +296,7 @@ invariant "credit conservation"
 -- Four credits carry one flit per cycle
 invariant "full rate while the consumer keeps up"
   forall side: Side do
-    (both_up() & port[side].loaded & port[side].steady) -> port[side].credits > 0
+    (both_up() & port[side].loaded & port[side].steady) -> available(port[side]) > 0
   end;
 
 -- Both sides see the link come up together
@@ -306,7 +317,7 @@ cover "FIFO full"
   port[SIDE_A].count = FIFO_DEPTH;
 
 cover "sender out of credits"
-  both_up() & port[SIDE_A].loaded & port[SIDE_A].credits = 0;
+  both_up() & port[SIDE_A].loaded & available(port[SIDE_A]) = 0;
 
 cover "longest credit wait"
   port[SIDE_A].wait = WAIT_LIMIT;

@@ -19,11 +19,12 @@ module rdc_link_sender
   logic [LINK_CREDITS-1:0] credits;
   logic                    loaded;
 
-  // Keep the credits as a thermometer code
-  // A send or a returned credit is then a shift, and can_send needs only the lowest bit.
-  assign can_send = link_up && credits[0];
+  // Check for a credit beyond the flit on the wire
+  // The count takes a flit off one cycle late, from valid_out, so the late send reaches only the
+  // output valid. The credits are a thermometer code, so skipping that flit is a bit select.
+  assign can_send = link_up && (valid_out ? credits[1] : credits[0]);
 
-  // Credits and valid
+  // Count credits and register the valid
   // Load the credits at the end of the first cycle in which the link is up. Both sides see that
   // cycle together, and nothing can be in flight in it.
   always_ff @(posedge clk) begin
@@ -37,28 +38,28 @@ module rdc_link_sender
       valid_out <= 1'b0;
     end else begin
       valid_out <= send;
-      if (send && !credit_in) begin
+      if (valid_out && !credit_in) begin
         credits <= credits >> 1;
-      end else if (credit_in && !send) begin
+      end else if (credit_in && !valid_out) begin
         credits <= {credits[LINK_CREDITS-2:0], 1'b1};
       end
     end
   end
 
-  // Flit data
+  // Register the flit data
   // Load the data whenever a send is possible rather than on the send itself. The data enable
-  // then comes from registers, and the late send drives only the valid and the credits.
+  // then comes from registers, and the late send drives only the valid.
   always_ff @(posedge clk) begin
     if (can_send) begin
       data_out <= send_data;
     end
   end
 
-  // Protocol checks
+  // Check the protocol
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!send || can_send);
-      assert (!(link_up && loaded && credit_in && !send && credits[LINK_CREDITS-1]));
+      assert (!(link_up && loaded && credit_in && !valid_out && credits[LINK_CREDITS-1]));
     end
   end
 

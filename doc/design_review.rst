@@ -204,8 +204,12 @@ Found in the project
        registers, so they still agree in every cycle.
      - ``model/link.m`` with the registered state; placed tile timing
    * - 21
-     - A stream channel buffers two beats, so a scalar stream runs at full
-       rate only with a read latency of at most about 12 cycles.
+     - With two-beat channel buffers a scalar stream runs at full rate only
+       with a read latency of at most about 12 cycles, and the workload
+       reached 5.57 of 8 lane operations per cycle at the bench memory's
+       latency of 8 to 12 cycles.
      - moderate
-     - None in this design; the limit is stated in the integration notes.
-     - ``workload`` with the bench memory's latency
+     - Scalar load channels buffer 5 beats and issue a read as soon as one
+       beat is free; the workload then holds 7/8 up to a latency of 28
+       cycles.
+     - ``workload`` (7.79 lane operations per cycle)

@@ -49,10 +49,10 @@ The AXI4 master needs a 256-bit interconnect that returns responses of one
 ID in order. Every input and output of the master is registered inside the
 block, with 500 ps of the cycle left outside.
 
-A stream channel buffers two beats, so a stream that must run at full rate
-needs a read latency of at most about 12 ``clk`` cycles for scalar streams
-(one beat per 8 cycles) and about 5 for vector streams (one beat per 4
-cycles). Longer latency slows the stream but never deadlocks it.
+A scalar load channel buffers five beats and a vector load channel two. The
+sustained matrix multiply holds 7/8 of its peak for read latencies of up to
+28 ``clk`` cycles from the AR handshake. Longer latency slows the streams but
+never deadlocks them.
 
 Test
 ----

@@ -385,12 +385,14 @@ sent (load) or its last write response has arrived (store).
 A load channel issues a read only when its buffer has room for the whole
 burst, and a store channel issues a write address only when all the burst's
 data is in its buffer. So no burst can hold the AXI4 data channels while a
-tile waits for another stream. Each channel buffers 2 beats, so bursts are
-1 or 2 beats long.
+tile waits for another stream. The scalar load channel buffers 5 beats, and
+the vector load and store channels buffer 2, so bursts are 1 or 2 beats
+long. A load channel issues a read as soon as one beat of its buffer is
+free, which lets the buffer refill while it drains.
 
-A load channel issues a 2-beat burst only when both buffer beats are free
-and the next beat is in the same run and 4 KB page, and otherwise 1 beat. A
-store channel writes 2 beats together when both are held and consecutive in
+A load channel issues a 2-beat burst when two buffer beats are free and the
+next beat is in the same run and 4 KB page, and otherwise 1 beat. A store
+channel writes 2 beats together when both are held and consecutive in
 one 4 KB page, and a single beat once the next beat cannot join it. It keeps
 up to 15 bursts waiting for their responses.
 
@@ -497,3 +499,10 @@ The bench run ``+test=workload`` counts lane operations over the cycles from
 the first read request to the last write response and prints ``FIGURE
 lane_ops_per_cycle`` and ``FIGURE lanes``. It must reach 7/8 of 8 x
 ``LANES``.
+
+The workload holds 7/8 of the peak for read latencies of up to 28 cycles from
+the AR handshake, with up to 4 cycles of spread and 90% address ready, and
+measures 7.79 lane operations per cycle at a latency of 8 to 12 cycles
+(bench memory of the testbench). The 5-beat scalar load buffers set that
+limit: each beat drains in 8 cycles, so N beats cover about 8 (N - 1) cycles
+of round trip less the port's own 6 cycles.

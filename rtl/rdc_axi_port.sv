@@ -207,7 +207,14 @@ module rdc_axi_port
   always_ff @(posedge w_clk) begin
     m_axi_wdata <= data;
     w_strobe <= !draining;
-    m_axi_wlast <= w_last_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      m_axi_wlast <= 1'b0;
+    end else if (w_load) begin
+      m_axi_wlast <= w_last_beat;
+    end
   end
 
   // Every byte lane is written, or none while draining

@@ -6,6 +6,7 @@ module rdc_axil_slave
   input  logic                      clk,
   input  logic                      reset,
   input  logic                      stop,
+  input  logic                      closing,
 
   input  logic [AXIL_ADDR_BITS-1:0] s_axil_awaddr,
   input  logic                      s_axil_awvalid,
@@ -46,6 +47,7 @@ module rdc_axil_slave
   logic address_held_next;
   logic data_held_next;
   logic read_held_next;
+  logic open_next;
 
   assign address_taken = s_axil_awvalid && s_axil_awready;
   assign data_taken = s_axil_wvalid && s_axil_wready;
@@ -58,6 +60,9 @@ module rdc_axil_slave
   assign data_held_next = (data_held || data_taken) && !write_valid;
   assign read_held_next = (read_held || read_taken) && !read_valid;
 
+  // Close the readies as soon as the reset is seen, and keep them closed until stop ends
+  assign open_next = !stop && !closing;
+
   // Write address and data, in either order
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -68,8 +73,8 @@ module rdc_axil_slave
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
-      s_axil_awready <= !address_held_next && !stop;
-      s_axil_wready <= !data_held_next && !stop;
+      s_axil_awready <= !address_held_next && open_next;
+      s_axil_wready <= !data_held_next && open_next;
     end
   end
 
@@ -98,7 +103,9 @@ module rdc_axil_slave
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid) begin
+    if (reset) begin
+      s_axil_bresp <= 2'b00;
+    end else if (write_valid) begin
       s_axil_bresp <= write_response;
     end
   end
@@ -110,7 +117,7 @@ module rdc_axil_slave
       s_axil_arready <= 1'b0;
     end else begin
       read_held <= read_held_next;
-      s_axil_arready <= !read_held_next && !stop;
+      s_axil_arready <= !read_held_next && open_next;
     end
   end
 
@@ -134,6 +141,13 @@ module rdc_axil_slave
   always_ff @(posedge clk) begin
     if (read_valid) begin
       s_axil_rdata <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s_axil_rresp <= 2'b00;
+    end else if (read_valid) begin
       s_axil_rresp <= read_response;
     end
   end

@@ -369,6 +369,13 @@ module rdc_cluster
 
   assign s_axil_phase = control_phase;
 
+  // Close the AXI4-Lite readies at the first rising edge of clk_ctrl that can see the reset.
+  // The synchronizer output may change at a rising edge of clk_ctrl, and the slave must not
+  // take it in that same edge, so it is passed on only after a falling edge or from the held copy.
+  logic lite_closing;
+
+  assign lite_closing = lite_reset && (!control_phase || lite_reset_held);
+
   // Register the tile reset apart from the shared logic's. Keep it active
   // low in the register so that a zero start holds the tiles in reset.
   logic tile_reset_n;
@@ -394,6 +401,7 @@ module rdc_cluster
     .clk(control_clock),
     .reset(control_reset),
     .stop(control_stop),
+    .closing(lite_closing),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),

@@ -17,13 +17,14 @@ module rdc_fifo #(
 );
 
   localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0] entries [DEPTH];
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS-1:0] write_index;
 
-  assign empty = (count == 0);
-  assign full = (count == DEPTH);
+  assign empty = (count == '0);
+  assign full = (count == COUNT_BITS'(DEPTH));
   assign head = entries[read_index];
 
   // Storage

@@ -3,7 +3,8 @@
 module rdc_load_channel
   import rdc_pkg::*;
 #(
-  parameter int FLIT_BITS = 32
+  parameter int FLIT_BITS = 32,
+  parameter int BUFFER_BEATS = CHANNEL_BUFFER_BEATS
 ) (
   input  logic                     clk,
   input  logic                     reset,
@@ -31,14 +32,17 @@ module rdc_load_channel
 );
 
   localparam int FLITS = AXI_DATA_BITS / FLIT_BITS;
-  localparam int WORDS = CHANNEL_BUFFER_BEATS * FLITS;
-  localparam int WORD_INDEX_BITS = $clog2(WORDS);
+  localparam int SLOT_BITS = (BUFFER_BEATS > 1) ? $clog2(BUFFER_BEATS) : 1;
+  localparam int FLIT_INDEX_BITS = (FLITS > 1) ? $clog2(FLITS) : 1;
+  localparam int COUNT_BITS = $clog2(BUFFER_BEATS + 1);
 
-  logic [CHANNEL_BUFFER_BEATS*AXI_DATA_BITS-1:0] buffer;
-  logic [1:0] occupied;
-  logic [1:0] filled;
-  logic write_slot;
-  logic [WORD_INDEX_BITS-1:0] read_word;
+  logic [BUFFER_BEATS*AXI_DATA_BITS-1:0] buffer;
+  logic [COUNT_BITS-1:0] occupied;
+  logic [COUNT_BITS-1:0] filled;
+  logic [COUNT_BITS-1:0] free_beats;
+  logic [SLOT_BITS-1:0] write_slot;
+  logic [SLOT_BITS-1:0] read_slot;
+  logic [FLIT_INDEX_BITS-1:0] read_flit;
 
   logic counter_running;
   logic [AXI_ADDR_BITS-6:0] counter_beat;
@@ -46,14 +50,17 @@ module rdc_load_channel
   logic advance_owed;
   logic take_pair;
   logic beat_sent;
-  logic [WORDS-1:0] word_select;
+  logic [COUNT_BITS-1:0] granted_beats;
+  logic [BUFFER_BEATS*FLITS-1:0] flit_select;
 
   // Reserve buffer room for the whole burst before the read is issued
-  assign take_pair = (occupied == 2'd0) && counter_in_run && (counter_beat[6:0] != 7'h7F);
-  assign read_request = busy && counter_running && !advance_owed
-                     && (occupied != 2'(CHANNEL_BUFFER_BEATS));
+  // A single beat goes out as soon as one slot is free, so the buffer refills while it drains.
+  assign free_beats = COUNT_BITS'(BUFFER_BEATS) - occupied;
+  assign take_pair = (free_beats >= COUNT_BITS'(2)) && counter_in_run && (counter_beat[6:0] != 7'h7F);
+  assign read_request = busy && counter_running && !advance_owed && (free_beats != '0);
   assign read_address = {counter_beat, 5'd0};
   assign read_length = take_pair ? 8'd1 : 8'd0;
+  assign granted_beats = read_granted ? (take_pair ? COUNT_BITS'(2) : COUNT_BITS'(1)) : '0;
 
   // Step the counter once per cycle, twice for a pair
   always_ff @(posedge clk) begin
@@ -85,13 +92,13 @@ module rdc_load_channel
   );
 
   // Store returning beats, one gated slot each
-  for (genvar s = 0; s < CHANNEL_BUFFER_BEATS; s++) begin : g_slot
+  for (genvar s = 0; s < BUFFER_BEATS; s++) begin : g_slot
     logic slot_clk;
     logic [AXI_DATA_BITS-1:0] slot_data;
 
     rdc_clock_gate u_gate (
       .clk(clk),
-      .enable(beat_valid && (write_slot == 1'(s))),
+      .enable(beat_valid && (write_slot == SLOT_BITS'(s))),
       .test_enable(scan_en),
       .gated_clk(slot_clk)
     );
@@ -103,38 +110,47 @@ module rdc_load_channel
     assign buffer[s*AXI_DATA_BITS +: AXI_DATA_BITS] = slot_data;
   end
 
-  // Send flits lowest bits first
+  // Send flits of the head beat, lowest bits first
   always_comb begin
-    for (int w = 0; w < WORDS; w++) begin
-      word_select[w] = read_word == WORD_INDEX_BITS'(w);
+    for (int s = 0; s < BUFFER_BEATS; s++) begin
+      for (int f = 0; f < FLITS; f++) begin
+        flit_select[s*FLITS + f] = (read_slot == SLOT_BITS'(s)) && (read_flit == FLIT_INDEX_BITS'(f));
+      end
     end
   end
 
   always_comb begin
     send_data = '0;
-    for (int w = 0; w < WORDS; w++) begin
-      send_data = send_data | ({FLIT_BITS{word_select[w]}} & buffer[w*FLIT_BITS +: FLIT_BITS]);
+    for (int s = 0; s < BUFFER_BEATS; s++) begin
+      for (int f = 0; f < FLITS; f++) begin
+        send_data = send_data | ({FLIT_BITS{flit_select[s*FLITS + f]}} & buffer[s*AXI_DATA_BITS + f*FLIT_BITS +: FLIT_BITS]);
+      end
     end
   end
 
-  assign send = (filled != 2'd0) && can_send;
-  assign beat_sent = send && (read_word[WORD_INDEX_BITS-2:0] == '1);
+  assign send = (filled != '0) && can_send;
+  assign beat_sent = send && (read_flit == FLIT_INDEX_BITS'(FLITS - 1));
 
+  // Slot pointers and counts
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_slot <= 1'b0;
-      read_word <= '0;
-      filled <= 2'd0;
-      occupied <= 2'd0;
+      write_slot <= '0;
+      read_slot <= '0;
+      read_flit <= '0;
+      filled <= '0;
+      occupied <= '0;
     end else begin
       if (beat_valid) begin
-        write_slot <= !write_slot;
+        write_slot <= (write_slot == SLOT_BITS'(BUFFER_BEATS - 1)) ? '0 : write_slot + 1'b1;
       end
-      if (send) begin
-        read_word <= read_word + 1'b1;
+      if (beat_sent) begin
+        read_slot <= (read_slot == SLOT_BITS'(BUFFER_BEATS - 1)) ? '0 : read_slot + 1'b1;
+        read_flit <= '0;
+      end else if (send) begin
+        read_flit <= read_flit + 1'b1;
       end
-      filled <= filled + 2'(beat_valid) - 2'(beat_sent);
-      occupied <= occupied + (read_granted ? (take_pair ? 2'd2 : 2'd1) : 2'd0) - 2'(beat_sent);
+      filled <= filled + COUNT_BITS'(beat_valid) - COUNT_BITS'(beat_sent);
+      occupied <= occupied + granted_beats - COUNT_BITS'(beat_sent);
     end
   end
 
@@ -144,8 +160,16 @@ module rdc_load_channel
       busy <= 1'b0;
     end else if (start) begin
       busy <= 1'b1;
-    end else if (busy && !counter_running && occupied == 2'd0) begin
+    end else if (busy && !counter_running && occupied == '0) begin
       busy <= 1'b0;
+    end
+  end
+
+  // Check that no beat arrives without a reserved slot
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!beat_valid || filled != COUNT_BITS'(BUFFER_BEATS));
+      assert (occupied <= COUNT_BITS'(BUFFER_BEATS));
     end
   end
 

@@ -235,7 +235,7 @@ module rdc_memory_system
     .fill_data(beat_data)
   );
 
-  assign read_request_length[AXI_ID_COALESCER*8 +: 8] = 8'd0;
+  assign read_request_length[rdc_pkg::AXI_ID_COALESCER*8 +: 8] = 8'd0;
 
   // Loader reads
   assign read_request[AXI_ID_LOADER] = loader_request;

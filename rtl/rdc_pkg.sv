@@ -87,6 +87,7 @@ package rdc_pkg;
   localparam int STREAM_PORTS = 4;
   localparam int STREAM_CHANNELS = 4 * STREAM_PORTS;
   localparam int CHANNEL_BUFFER_BEATS = 2;
+  localparam int SCALAR_LOAD_BUFFER_BEATS = 5;
   localparam int COALESCER_ENTRIES = 16;
   localparam int AXI_ADDR_BITS = 40;
   localparam int AXI_DATA_BITS = 256;

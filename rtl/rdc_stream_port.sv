@@ -202,8 +202,11 @@ module rdc_stream_port
   assign dense_start = start[CHANNEL_SCALAR_LOAD] && !gather && !busy[CHANNEL_SCALAR_LOAD];
   assign gather_start = start[CHANNEL_SCALAR_LOAD] && gather && !busy[CHANNEL_SCALAR_LOAD];
 
+  // Give the scalar load five beats. Each beat lasts only 8 cycles at the tile, so four beats
+  // in flight are needed to cover the read latency while the fifth drains.
   rdc_load_channel #(
-    .FLIT_BITS(32)
+    .FLIT_BITS(32),
+    .BUFFER_BEATS(SCALAR_LOAD_BUFFER_BEATS)
   ) u_scalar_load (
     .clk(clk),
     .reset(reset),

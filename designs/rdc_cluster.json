@@ -50,6 +50,11 @@
       "port": "clk",
       "period_ns": 1.111,
       "target_ns": 1.111
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
     }
   ],
   "reset": {

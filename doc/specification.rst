@@ -104,8 +104,8 @@ see clock edges while in reset. Hold ``lite_rst_n`` low for at least 3
 ``clk_ctrl`` cycles.
 
 The AXI4 master's port stage (its output registers, the outstanding counts
-and the list of owed write beats) is reset only while both synchronized
-resets are asserted together. The interconnect must be idle or in reset at
+and the list of owed write beats) is reset only in ``clk`` cycles where the
+outputs of both reset synchronizers are asserted together. The interconnect must be idle or in reset at
 that time. A reset of either domain alone leaves the port stage running, so
 the counts stay right for the interconnect, which is not reset with the
 cluster.
@@ -125,8 +125,10 @@ Core reset alone (``rst_n``)
 
 Control reset alone (``lite_rst_n``)
    The AXI4-Lite slave and every control register return to reset values.
-   The slave accepts no transfer during the reset and for two ``clk_ctrl``
-   cycles after. A loader run already started keeps its own copy of its
+   The slave lowers its ready outputs within 3 ``clk_ctrl`` cycles of
+   ``lite_rst_n`` falling (the synchronizer's delay), and a transfer taken in
+   that window is dropped. From then on it accepts no transfer until two
+   ``clk_ctrl`` cycles after the reset ends. A loader run already started keeps its own copy of its
    settings and finishes. The stream channel registers are not reset by a
    control reset alone. They return to zero only while both synchronized
    resets are asserted, as the port stage does, so a running channel
@@ -163,7 +165,9 @@ signals).
   mux and the output register in its cycle.
 - In a cycle where its link state is low, a side empties its input FIFOs,
   drops arriving flits and credits, and holds its credits at zero. A sender
-  loads 4 credits in the first cycle where its link state is high.
+  loads 4 credits at the end of the first cycle where its link state is
+  high, and can send from the next cycle. A receiver accepts a flit in that
+  first cycle too.
 - Flits in flight when a link goes down are lost. This includes a flit sent
   in the cycle after the peer entered reset. Software must restart the
   streams on both sides of a link that went down.

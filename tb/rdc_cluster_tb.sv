@@ -57,7 +57,9 @@ module rdc_cluster_tb;
   localparam int WORK_M = 32;
   localparam int WORK_BLOCKS = 2;
 
+  // Flits travel through the bench as 64 bits, of which a vector flit uses VEC_BITS
   localparam int FLITS_PER_BEAT = AXI_DATA_BITS / VEC_BITS;
+  localparam logic [63:0] VECTOR_MASK = (VEC_BITS >= 64) ? '1 : 64'((65'd1 << VEC_BITS) - 1);
 
   typedef struct {
     int base;
@@ -157,6 +159,7 @@ module rdc_cluster_tb;
   logic [2:0]          peer_sent [LINKS];
   logic [2:0]          peer_popped [LINKS];
   logic [2:0][63:0]    peer_popped_data [LINKS];
+  logic [2:0][31:0]    peer_popped_wait [LINKS];
   logic [2:0]          peer_credit_taken [LINKS];
   int                  peer_errors [LINKS];
   bit                  hold_pop [LINKS];
@@ -628,6 +631,7 @@ module rdc_cluster_tb;
       .sent(peer_sent[p]),
       .popped(peer_popped[p]),
       .popped_data(peer_popped_data[p]),
+      .popped_wait(peer_popped_wait[p]),
       .credit_taken(peer_credit_taken[p]),
       .error_count(peer_errors[p])
     );
@@ -703,7 +707,7 @@ module rdc_cluster_tb;
 
   // Link peers
 
-  // Exchange flits with the peer models between edges
+  // Exchange flits with the peer models between edges, each received flit with its arrival cycle
   always @(negedge clk) begin
     if (traffic == null) traffic = new();
     for (int link = 0; link < LINKS; link++) begin
@@ -712,7 +716,10 @@ module rdc_cluster_tb;
           traffic.waiting[link][network].drop_first();
           traffic.sent[link][network].push('0, cycle);
         end
-        if (peer_popped[link][network]) traffic.received[link][network].push(peer_popped_data[link][network], cycle);
+        if (peer_popped[link][network]) begin
+          traffic.received[link][network].push(peer_popped_data[link][network],
+                                               cycle - longint'(peer_popped_wait[link][network]));
+        end
         if (peer_credit_taken[link][network]) traffic.credits[link][network].push('0, cycle);
         peer_send_ready[link][network] = traffic.waiting[link][network].size() > 0;
         peer_send_data[link][network] = peer_send_ready[link][network] ? traffic.waiting[link][network].item(0) : '0;
@@ -723,7 +730,7 @@ module rdc_cluster_tb;
   end
 
   function automatic void link_send(input int link, input int network, input logic [63:0] data);
-    traffic.waiting[link][network].push(data, 0);
+    traffic.waiting[link][network].push((network == VECTOR) ? data & VECTOR_MASK : data, 0);
   endfunction
 
   function automatic int link_count(input int link, input int network);
@@ -773,7 +780,7 @@ module rdc_cluster_tb;
   endfunction
 
   function automatic void expect_flit(input int link, input int network, input logic [63:0] data);
-    traffic.expected[link][network].push(data, 0);
+    traffic.expected[link][network].push((network == VECTOR) ? data & VECTOR_MASK : data, 0);
   endfunction
 
   function automatic void clear_all_links();
@@ -1416,8 +1423,8 @@ module rdc_cluster_tb;
         config_set(tile, CONFIG_COMPUTE, compute_word(OP_FMAC, 0, 0, 0, 0, 1));
         config_set(tile, CONFIG_ACCUMULATE, WORK_K);
         config_set(tile, CONFIG_MEMORY, memory_word(BANKING_LINEAR, 1, 1, 0));
-        config_set(tile, CONFIG_WRITE_COUNTER0, counter_word(WORK_K, 2));
-        config_set(tile, CONFIG_READ_COUNTER0, counter_word(WORK_K, 2));
+        config_set(tile, CONFIG_WRITE_COUNTER0, counter_word(WORK_K, LANES));
+        config_set(tile, CONFIG_READ_COUNTER0, counter_word(WORK_K, LANES));
         config_set(tile, CONFIG_READ_COUNTER1, counter_word(WORK_M, 0));
       end
     end
@@ -1518,14 +1525,30 @@ module rdc_cluster_tb;
     config_set(tile, CONFIG_ACCUMULATE, 32'(accumulate));
   endfunction
 
+  // Build a two-lane flit, of which a narrower vector keeps the low lanes
   function automatic logic [63:0] lanes_of(input logic [31:0] lane1, input logic [31:0] lane0);
     /*verilator no_inline_task*/
     return 64'({lane1, lane0});
   endfunction
 
+  function automatic logic [63:0] rotate_lanes(input logic [63:0] flit, input int shift);
+    /*verilator no_inline_task*/
+    logic [63:0] rotated;
+    rotated = '0;
+    for (int lane = 0; lane < LANES; lane++) rotated[32*((lane + shift) % LANES) +: 32] = flit[32*lane +: 32];
+    return rotated;
+  endfunction
+
+  // Take the reduced sum from the vector file, or lane 0 alone for one lane
+  function automatic logic [31:0] fmac_reduced(input logic [95:0] results);
+    /*verilator no_inline_task*/
+    return (LANES == 1) ? results[31:0] : results[95:64];
+  endfunction
+
   task automatic test_compute();
     logic [95:0] fmul_cases [256];
     logic [95:0] fmac_cases [128];
+    logic [63:0] lane_results;
     logic [31:0] operand_a [$];
     logic [31:0] operand_b [$];
     int links_used [6];
@@ -1565,8 +1588,7 @@ module rdc_cluster_tb;
         link_send(link, SCALAR, 64'({noise[15:0], b[15:0]}));
       end
       expect_flit(LINK_NORTH0, VECTOR, lanes_of(product, product));
-      expect_flit(LINK_EAST0, SCALAR, 64'(product));
-      expect_flit(LINK_EAST0, SCALAR, 64'(product));
+      for (int lane = 0; lane < LANES; lane++) expect_flit(LINK_EAST0, SCALAR, 64'(product));
     end
     for (int j = 0; j < 16; j++) begin
       logic [95:0] results;
@@ -1582,10 +1604,10 @@ module rdc_cluster_tb;
         end
       end
       expect_flit(LINK_NORTH1, VECTOR, lanes_of(results[63:32], results[31:0]));
-      expect_flit(LINK_NORTH2, SCALAR, 64'(results[95:64]));
-      expect_flit(LINK_NORTH3, SCALAR, 64'(results[63:32]));
-      expect_flit(LINK_NORTH3, SCALAR, 64'(results[31:0]));
-      expect_flit(LINK_WEST0, VECTOR, lanes_of(32'd0, results[95:64]));
+      expect_flit(LINK_NORTH2, SCALAR, 64'(fmac_reduced(results)));
+      lane_results = rotate_lanes(results[63:0], 1);
+      for (int lane = 0; lane < LANES; lane++) expect_flit(LINK_NORTH3, SCALAR, 64'(lane_results[32*lane +: 32]));
+      expect_flit(LINK_WEST0, VECTOR, lanes_of(32'd0, fmac_reduced(results)));
     end
     check_expected("FMUL cases and FMAC accumulations", 4000);
 
@@ -1643,10 +1665,10 @@ module rdc_cluster_tb;
           end else if (link == LINK_NORTH2) begin
             expect_flit(link, VECTOR, lanes_of(a1 + a1, a0 + a0));
           end else if (link == LINK_NORTH3) begin
-            expect_flit(link, VECTOR, lanes_of(a0 - b, a1 - b));
+            expect_flit(link, VECTOR, rotate_lanes(lanes_of(a1 - b, a0 - b), 1));
           end else if (link == LINK_WEST0) begin
-            expect_flit(link, SCALAR, 64'(alu_result(OP_CMPEQ, a0, b)));
-            expect_flit(link, SCALAR, 64'(alu_result(OP_CMPEQ, a1, b)));
+            lane_results = lanes_of(alu_result(OP_CMPEQ, a1, b), alu_result(OP_CMPEQ, a0, b));
+            for (int lane = 0; lane < LANES; lane++) expect_flit(link, SCALAR, 64'(lane_results[32*lane +: 32]));
           end
         end
       end
@@ -1665,6 +1687,14 @@ module rdc_cluster_tb;
     pattern.count = '{count0, count1, count2};
     pattern.stride = '{stride0, stride1, stride2};
     return pattern;
+  endfunction
+
+  function automatic int visit_count(input pattern_t pattern);
+    /*verilator no_inline_task*/
+    int visits;
+    visits = 1;
+    foreach (pattern.count[level]) visits *= (pattern.count[level] == 0) ? 1 : pattern.count[level];
+    return visits;
   endfunction
 
   function automatic void visit_addresses(input pattern_t pattern, input int size, output int addresses [$]);
@@ -1797,13 +1827,15 @@ module rdc_cluster_tb;
     pattern_t token_pattern;
     logic [63:0] flits [$];
     bit done;
-    linear_write = make_pattern(0, 16, 2);
+
+    // Step the writes by the lane count, so the words that the reads visit are all written
+    linear_write = make_pattern(0, 32 / LANES, LANES);
     linear_read = make_pattern(1, 8, 3, 2, 7);
-    strided_write = make_pattern(0, 16, 2);
+    strided_write = make_pattern(0, 32 / LANES, LANES);
     strided_read = make_pattern(2, 13, 2, 2, 1);
     conflict_write = make_pattern(0, 16, 1);
     conflict_read = make_pattern(0, 16, 1);
-    duplicated_write = make_pattern(496, 16, 2);
+    duplicated_write = make_pattern(496, 32 / LANES, LANES);
     duplicated_read = make_pattern(500, 12, 2, 2, 1);
     nested = make_pattern(10, 4, 4, 3, 16, 2, -60);
     token_pattern = make_pattern(100, 8, 2);
@@ -1822,21 +1854,21 @@ module rdc_cluster_tb;
     clear_all_links();
 
     // Two passes through both buffers of the linear tile, one pass elsewhere
-    send_pass(LINK_NORTH0, 16, 16'hA000, flits);
+    send_pass(LINK_NORTH0, visit_count(linear_write), 16'hA000, flits);
     expect_buffer(LINK_NORTH0, BANKING_LINEAR, 0, linear_write, flits, linear_read);
-    send_pass(LINK_NORTH0, 16, 16'hA001, flits);
+    send_pass(LINK_NORTH0, visit_count(linear_write), 16'hA001, flits);
     expect_buffer(LINK_NORTH0, BANKING_LINEAR, 0, linear_write, flits, linear_read);
     expect_flit(LINK_NORTH0, CONTROL, 64'd0);
     expect_flit(LINK_NORTH0, CONTROL, 64'd1);
-    send_pass(LINK_NORTH1, 16, 16'hB000, flits);
+    send_pass(LINK_NORTH1, visit_count(strided_write), 16'hB000, flits);
     expect_buffer(LINK_NORTH1, BANKING_STRIDED, 3, strided_write, flits, strided_read);
-    send_pass(LINK_NORTH2, 16, 16'hC000, flits);
+    send_pass(LINK_NORTH2, visit_count(conflict_write), 16'hC000, flits);
     expect_buffer(LINK_NORTH2, BANKING_STRIDED, 4, conflict_write, flits, conflict_read);
-    send_pass(LINK_NORTH3, 16, 16'hD000, flits);
+    send_pass(LINK_NORTH3, visit_count(duplicated_write), 16'hD000, flits);
     expect_buffer(LINK_NORTH3, BANKING_DUPLICATED, 0, duplicated_write, flits, duplicated_read);
-    send_pass(LINK_WEST0, 24, 16'hE000, flits);
+    send_pass(LINK_WEST0, visit_count(nested), 16'hE000, flits);
     expect_buffer(LINK_WEST0, BANKING_STRIDED, 2, nested, flits, nested);
-    send_pass(LINK_EAST0, 8, 16'hF000, flits);
+    send_pass(LINK_EAST0, visit_count(token_pattern), 16'hF000, flits);
     expect_buffer(LINK_EAST0, BANKING_LINEAR, 0, token_pattern, flits, token_pattern);
 
     // The tile that waits for a token must not read before it arrives
@@ -1946,6 +1978,7 @@ module rdc_cluster_tb;
     int b_values [BLOCKS][K][LANES];
     int a_lower [BLOCKS][M][K];
     int a_upper [BLOCKS][M][K];
+    logic [63:0] upper_flit;
     int lower;
     int upper;
     bit done;
@@ -1982,8 +2015,8 @@ module rdc_cluster_tb;
       config_set(tile, CONFIG_COMPUTE, compute_word(OP_FMAC, 0, 0, 0, 0, 1));
       config_set(tile, CONFIG_ACCUMULATE, K);
       config_set(tile, CONFIG_MEMORY, memory_word(BANKING_LINEAR, 1, 1, 0));
-      config_set(tile, CONFIG_WRITE_COUNTER0, counter_word(K, 2));
-      config_set(tile, CONFIG_READ_COUNTER0, counter_word(K, 2));
+      config_set(tile, CONFIG_WRITE_COUNTER0, counter_word(K, LANES));
+      config_set(tile, CONFIG_READ_COUNTER0, counter_word(K, LANES));
       config_set(tile, CONFIG_READ_COUNTER1, counter_word(M, 0));
     end
     config_load();
@@ -1992,7 +2025,10 @@ module rdc_cluster_tb;
     // Small integers keep every product and sum exact
     for (int block = 0; block < BLOCKS; block++) begin
       for (int k = 0; k < K; k++) begin
-        link_send(LINK_WEST0, VECTOR, lanes_of(bf16_word(b_values[block][k][1]), bf16_word(b_values[block][k][0])));
+        logic [63:0] flit;
+        flit = '0;
+        for (int lane = 0; lane < LANES; lane++) flit[32*lane +: 32] = bf16_word(b_values[block][k][lane]);
+        link_send(LINK_WEST0, VECTOR, flit);
       end
       for (int m = 0; m < M; m++) begin
         int lower_sum [LANES];
@@ -2006,9 +2042,12 @@ module rdc_cluster_tb;
             upper_sum[lane] += a_upper[block][m][k] * b_values[block][k][lane];
           end
         end
-        expect_flit(LINK_WEST0, SCALAR, 64'(fp32_of_int(lower_sum[0])));
-        expect_flit(LINK_WEST0, SCALAR, 64'(fp32_of_int(lower_sum[1])));
-        expect_flit(LINK_NORTH0, VECTOR, lanes_of(fp32_of_int(upper_sum[1]), fp32_of_int(upper_sum[0])));
+        upper_flit = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          expect_flit(LINK_WEST0, SCALAR, 64'(fp32_of_int(lower_sum[lane])));
+          upper_flit[32*lane +: 32] = fp32_of_int(upper_sum[lane]);
+        end
+        expect_flit(LINK_NORTH0, VECTOR, upper_flit);
       end
       expect_flit(LINK_WEST0, CONTROL, 64'(block % 2));
       expect_flit(LINK_NORTH0, CONTROL, 64'(block % 2));
@@ -2468,7 +2507,53 @@ module rdc_cluster_tb;
     reg_expect(REG_ERROR, 32'h0, "ERROR after error_clear");
     reg_read(REG_STATUS, status);
     check(!status[2], $sformatf("STATUS %h, expected the error bit clear", status));
+
+    // Give two idle channels distinct settings
+    for (int channel = 5; channel < STREAM_CHANNELS; channel += 9) begin
+      foreach (offsets[i]) reg_write(channel_register(channel, offsets[i]), channel_setting(channel, i));
+    end
+    reg_write(REG_LOAD_COUNT, 32'd12);
+
+    // Check that a control reset alone clears the loader registers and keeps the channel settings
+    lite_reset_pulse(0);
+    reg_expect(REG_LOAD_ADDR_LO, 32'h0, "LOAD_ADDR_LO after a control reset alone");
+    reg_expect(REG_LOAD_COUNT, 32'h0, "LOAD_COUNT after a control reset alone");
+    for (int channel = 5; channel < STREAM_CHANNELS; channel += 9) begin
+      foreach (offsets[i]) begin
+        reg_expect(channel_register(channel, offsets[i]), channel_setting(channel, i) & masks[i],
+                   "channel register after a control reset alone");
+      end
+    end
+
+    // Check that a core reset alone keeps them as well
+    core_reset_pulse(10);
+    step(24);
+    for (int channel = 5; channel < STREAM_CHANNELS; channel += 9) begin
+      foreach (offsets[i]) begin
+        reg_expect(channel_register(channel, offsets[i]), channel_setting(channel, i) & masks[i],
+                   "channel register after a core reset alone");
+      end
+    end
+
+    // Clear them with both resets together, the interconnect idle
+    wait_interconnect_idle(400);
+    note("both resets together");
+    rst_n = 0;
+    lite_rst_n = 0;
+    step(12);
+    rst_n = 1;
+    lite_rst_n = 1;
+    step(24);
+    for (int channel = 5; channel < STREAM_CHANNELS; channel += 9) begin
+      foreach (offsets[i]) reg_expect(channel_register(channel, offsets[i]), 32'h0, "channel register after both resets");
+    end
+    note("channel registers checked across each reset");
   endtask
+
+  function automatic logic [31:0] channel_setting(input int channel, input int offset_index);
+    /*verilator no_inline_task*/
+    return {4'hA, 4'(offset_index), 8'(channel), 4'(offset_index), 4'(channel), 8'hD5};
+  endfunction
 
   // Interconnect state at a core reset, and the drain that must follow it
 
@@ -2484,6 +2569,7 @@ module rdc_cluster_tb;
   int     r_done_mark;
   int     b_mark;
   longint snapshot_cycle;
+  logic [255:0] stalled_wdata;
 
   function automatic void snapshot_interconnect();
     string bursts;
@@ -2511,6 +2597,7 @@ module rdc_cluster_tb;
       owed_beats += int'(memory.held_awlen) + 1;
     end
     pending_w = memory.w_waiting;
+    stalled_wdata = memory.held_wdata;
     ar_mark = memory.ar_log.size();
     aw_mark = memory.aw_log.size();
     w_mark = memory.w_log.size();
@@ -2684,9 +2771,18 @@ module rdc_cluster_tb;
     wait_streams(16'h1000, 2000, done);
     check_expected("load started in the first cycle after the core reset", 300);
     check_drain("core reset in mid-burst");
-    check(memory.read_line(STORE_REGION + 40'h20) == pattern_line(STORE_REGION + 40'h20), "owed beat 2 of the first burst changed memory");
-    check(memory.read_line(STORE_REGION + 40'h1000) == pattern_line(STORE_REGION + 40'h1000), "owed beat of the second burst changed memory");
-    check(memory.read_line(STORE_REGION + 40'h2000) == pattern_line(STORE_REGION + 40'h2000), "owed beat of the third burst changed memory");
+
+    // Check that only the beat stalled at the reset wrote, with its own data, whichever burst it belongs to
+    for (int i = w_mark; i < memory.w_log.size() && i < w_mark + owed_beats; i++) begin
+      logic [39:0] address;
+      address = memory.w_log[i].address;
+      if (pending_w && i == w_mark) begin
+        check(memory.read_line(address) == stalled_wdata, $sformatf("stalled beat at %h did not write its data", address));
+      end else begin
+        check(memory.read_line(address) == pattern_line(address),
+              $sformatf("owed beat %0d at %h changed memory", i - w_mark, address));
+      end
+    end
 
     // Later loads and stores on the same IDs are right
     stream_setup(CHANNEL_VECTOR_STORE, STORE_REGION + 40'h4000, 2);
@@ -2702,7 +2798,8 @@ module rdc_cluster_tb;
 
   // Control reset alone, then core resets after it
 
-  task automatic lite_reset_pulse(input bit access_after);
+  // Read channel 0's base in the first cycle after, which a control reset alone leaves unchanged
+  task automatic lite_reset_pulse(input bit access_after, input logic [31:0] channel_base = '0);
     longint fall;
     longint rise;
     logic [1:0] write_answer;
@@ -2722,9 +2819,10 @@ module rdc_cluster_tb;
         lite_rst_n = 1;
         rise = cycle;
       end
+      // Present the write after the three clk_ctrl cycles in which the slave may still take and drop a transfer
       begin
         if (access_after) begin
-          step(3);
+          step(7);
           lite_write(REG_LOAD_ADDR_LO, 32'h0012_3440, 4'hF, write_answer);
         end
       end
@@ -2740,8 +2838,9 @@ module rdc_cluster_tb;
       check(write_answer == OKAY, $sformatf("write held across the control reset answered %0d", write_answer));
       check(lite_write_accept >= rise + 5,
             $sformatf("write accepted %0d cycles after the control reset ended", lite_write_accept - rise));
-      check(read_answer == OKAY && read_value == 0,
-            $sformatf("read in the first cycle after the control reset answered %0d with %h", read_answer, read_value));
+      check(read_answer == OKAY && read_value == channel_base,
+            $sformatf("read of CH_BASE_LO(0) in the first cycle after the control reset answered %0d with %h, expected %h",
+                      read_answer, read_value, channel_base));
       check(lite_read_accept >= rise + 5,
             $sformatf("read accepted %0d cycles after the control reset ended", lite_read_accept - rise));
       note($sformatf("control reset: write accepted %0d and read %0d cycles after it ended", lite_write_accept - rise,
@@ -2791,9 +2890,27 @@ module rdc_cluster_tb;
     note($sformatf("control reset with %0d reads outstanding", memory.outstanding_reads()));
 
     // Control reset alone, with accesses across it and in the first cycle after
-    lite_reset_pulse(1);
+    lite_reset_pulse(1, LOAD_REGION[31:0]);
     reg_expect(REG_LOAD_ADDR_LO, 32'h0012_3440, "LOAD_ADDR_LO written across the control reset");
     reg_expect(REG_LOAD_COUNT, 32'h0, "LOAD_COUNT after the control reset");
+
+    // Check the settings of the running channels, which the control reset must keep
+    for (int column = 0; column < 4; column++) begin
+      if (column != 2) begin
+        reg_expect(channel_register(4 * column + CHANNEL_VECTOR_LOAD, CH_BASE_LO), LOAD_REGION[31:0] + 32'(column * 'h2000),
+                   "vector load CH_BASE_LO after the control reset");
+        reg_expect(channel_register(4 * column + CHANNEL_VECTOR_LOAD, CH_BASE_HI), 32'(LOAD_REGION[39:32]),
+                   "vector load CH_BASE_HI after the control reset");
+        reg_expect(channel_register(4 * column + CHANNEL_VECTOR_LOAD, CH_COUNT0), 32'd16,
+                   "vector load CH_COUNT0 after the control reset");
+        reg_expect(channel_register(4 * column + CHANNEL_SCALAR_LOAD, CH_BASE_LO),
+                   LOAD_REGION[31:0] + 32'(column * 'h2000 + 'h1000), "scalar load CH_BASE_LO after the control reset");
+        reg_expect(channel_register(4 * column + CHANNEL_SCALAR_LOAD, CH_COUNT0), 32'd8,
+                   "scalar load CH_COUNT0 after the control reset");
+        reg_expect(channel_register(4 * column + CHANNEL_SCALAR_LOAD, CH_COUNT1), 32'd1,
+                   "scalar load CH_COUNT1 after the control reset");
+      end
+    end
     reg_read(REG_STATUS, status);
     check(status[1], $sformatf("STATUS %h after the control reset, expected config_done", status));
     reg_expect(REG_STREAM_BUSY, 32'h3033, "STREAM_BUSY after the control reset");
@@ -2804,6 +2921,8 @@ module rdc_cluster_tb;
     // Core reset alone with nothing outstanding, then a load must still run
     core_reset_pulse(10);
     step(20);
+    reg_expect(channel_register(4 + CHANNEL_VECTOR_LOAD, CH_BASE_LO), LOAD_REGION[31:0] + 32'h2000,
+               "CH_BASE_LO after a core reset alone");
     config_load();
     stream_setup(CHANNEL_VECTOR_LOAD, LOAD_REGION + 40'h4000, 4);
     expect_load(LINK_NORTH0, VECTOR, LOAD_REGION + 40'h4000, 4);
@@ -2830,6 +2949,8 @@ module rdc_cluster_tb;
     step(10);
     memory.hold_r = 0;
     wait_interconnect_idle(400);
+    reg_expect(channel_register(4 + CHANNEL_SCALAR_LOAD, CH_BASE_LO), LOAD_REGION[31:0] + 32'hB000,
+               "CH_BASE_LO after a control reset and then a core reset");
     clear_all_links();
     config_load();
     stream_setup(CHANNEL_VECTOR_LOAD, LOAD_REGION + 40'h7000, 4);
@@ -2869,16 +2990,19 @@ module rdc_cluster_tb;
     endcase
   endfunction
 
+  // Tag and number in lane 0, and on a vector flit the inverse in lane 1
   function automatic logic [63:0] traffic_flit(input int stream, input int number);
     /*verilator no_inline_task*/
-    if (stream % 2 == VECTOR) return {32'hF100_0000 | 32'(stream), 32'(number)};
-    return 64'({8'hA0 | 8'(stream), 24'(number)});
+    logic [31:0] word;
+    word = {8'hA0 | 8'(stream), 24'(number)};
+    if (stream % 2 == VECTOR) return lanes_of(~word, word) & VECTOR_MASK;
+    return 64'(word);
   endfunction
 
   function automatic int traffic_number(input int stream, input logic [63:0] flit);
     /*verilator no_inline_task*/
-    if (stream % 2 == VECTOR) return (flit[63:32] == (32'hF100_0000 | 32'(stream))) ? int'(flit[31:0]) : -1;
-    return (flit[31:24] == (8'hA0 | 8'(stream))) ? int'(flit[23:0]) : -1;
+    if (flit != traffic_flit(stream, int'(flit[23:0]))) return -1;
+    return int'(flit[23:0]);
   endfunction
 
   task automatic run_traffic();
@@ -3174,6 +3298,12 @@ module rdc_cluster_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+
+    // Refuse more than two lanes, because flits travel as 64 bits and the FMAC vectors carry two lanes
+    if (LANES > 2) begin
+      fail($sformatf("LANES is %0d, and the bench carries at most two lanes", LANES));
+      finish_run();
+    end
     case (test_name)
       "workload": test_workload();
       "compute": test_compute();

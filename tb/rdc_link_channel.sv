@@ -20,11 +20,13 @@ module rdc_link_channel (
   output logic        sent,
   output logic        popped,
   output logic [63:0] popped_data,
+  output logic [31:0] popped_wait,
   output logic        credit_taken,
   output int          error_count
 );
 
   logic [63:0] fifo [$];
+  longint      arrived [$];
   longint      cycle = 0;
   int          credits = 0;
   int          arrivals = 0;
@@ -61,19 +63,26 @@ module rdc_link_channel (
     // Receive, with a flit that finds the queue empty passed straight on
     if (!link_up) begin
       fifo.delete();
+      arrived.delete();
       arrivals = 0;
       pops = 0;
       if (valid_in && down_twice) fail("flit sent on a link that has been down for two cycles");
     end else begin
+      // Refuse traffic in the cycle the credits load, because the peer's link state was still low a cycle ago
+      if (!was_up && valid_in) fail("flit arrived in the first cycle of the link state");
+      if (!was_up && credit_in) fail("credit arrived in the first cycle of the link state");
+
       // A credit freed at an edge can bring a flit three edges later at the earliest
       if (valid_in) begin
         arrivals++;
         if (arrivals - (pops - popped_1 - popped_2) > 4) fail("flit sent without a credit");
         fifo.push_back(data_in);
+        arrived.push_back(cycle);
       end
       if (fifo.size() > 0 && pop_enable) begin
         popped <= 1;
         popped_data <= fifo.pop_front();
+        popped_wait <= 32'(cycle - arrived.pop_front());
         pop = 1;
         pops++;
       end
@@ -87,6 +96,8 @@ module rdc_link_channel (
     if (!link_up) begin
       credits = 0;
     end else begin
+      // Load the credits in the first cycle of the link state and send at once, a cycle before
+      // the cluster's own sender would, to press the receiver at the earliest flit the rule allows
       if (!was_up) credits = 4;
       if (credits > 0 && send_ready && send_enable) begin
         valid_q <= 1;

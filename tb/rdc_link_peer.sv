@@ -36,13 +36,14 @@ module rdc_link_peer
   output logic [2:0]          sent,
   output logic [2:0]          popped,
   output logic [2:0][63:0]    popped_data,
+  output logic [2:0][31:0]    popped_wait,
   output logic [2:0]          credit_taken,
   output int                  error_count
 );
 
   int          down_cycles = LINK_UP_DELAY;
   logic        up_q = 0;
-  logic        link_up;
+  logic        link_up = 0;
   logic [63:0] vector_data_out;
   logic [63:0] scalar_data_out;
   logic [63:0] control_data_out;
@@ -51,7 +52,6 @@ module rdc_link_peer
   int          control_errors;
 
   assign #100ps up_out = up_q;
-  assign link_up = up_q && up_in;
   assign vec_data_out = vector_data_out[VEC_BITS-1:0];
   assign sca_data_out = scalar_data_out[31:0];
   assign ctl_token_out = control_data_out[7:0];
@@ -68,6 +68,12 @@ module rdc_link_peer
     end else begin
       up_q <= 1;
     end
+  end
+
+  // Register the link state from both up wires, as the cluster side does
+  always_ff @(posedge clk) begin
+    if (reset) link_up <= 0;
+    else link_up <= up_q && up_in;
   end
 
   rdc_link_channel vector (
@@ -88,6 +94,7 @@ module rdc_link_peer
     .sent(sent[0]),
     .popped(popped[0]),
     .popped_data(popped_data[0]),
+    .popped_wait(popped_wait[0]),
     .credit_taken(credit_taken[0]),
     .error_count(vector_errors)
   );
@@ -110,6 +117,7 @@ module rdc_link_peer
     .sent(sent[1]),
     .popped(popped[1]),
     .popped_data(popped_data[1]),
+    .popped_wait(popped_wait[1]),
     .credit_taken(credit_taken[1]),
     .error_count(scalar_errors)
   );
@@ -132,6 +140,7 @@ module rdc_link_peer
     .sent(sent[2]),
     .popped(popped[2]),
     .popped_data(popped_data[2]),
+    .popped_wait(popped_wait[2]),
     .credit_taken(credit_taken[2]),
     .error_count(control_errors)
   );

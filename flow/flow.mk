@@ -159,11 +159,9 @@ $(CLUSTER)/3_place/figures.txt: $(CLUSTER)/3_place/report.stamp
 # Continuous integration: the tile through global placement
 # It fails on an unconstrained endpoint or an unconnected supply (in the
 # report step), on a constraint that matches nothing, and on an illegal macro.
-ci-flow: $(TILE)/3_place/figures.txt
+ci-flow: $(TILE)/3_place/figures.txt check-floorplan check-floorplan-bad
 	@echo "ci-flow: constraints that match nothing"
 	@if grep -h -E 'STA-0(349|351|354|361|363|366)' $(TILE)/2_floorplan/*.log $(TILE)/3_place/*.log; then \
 	  echo "ci-flow: FAIL, a constraint matches nothing"; exit 1; fi
 	@grep -h '^report: ' $(TILE)/3_place/3_2_report.log
-	@$(MAKE) --no-print-directory check-floorplan
-	@$(MAKE) --no-print-directory check-floorplan-bad
 	@echo "ci-flow: PASS"

@@ -14,11 +14,11 @@ proc macro_libs {corner} {
 }
 
 # Floorplan
-# Synthesis gives 5,260 um2 of cells with 6,037 flip-flops. Scan, taps, ties,
-# port buffers and repair bring that to about 6,100 um2, which with 2,809 um2
-# of SRAM fills a 128.6 um square core to 52%.
-set die_area {0 0 130.788 130.68}
-set core_area {1.08 1.08 129.708 129.6}
+# With one lane, the placed tile holds about 3,700 um2 of cells (scan, taps,
+# ties, port buffers and repair included) beside 2,809 um2 of SRAM. A core
+# 111.78 um square holds both at 52%.
+set die_area {0 0 113.94 113.94}
+set core_area {1.08 1.08 112.86 112.86}
 
 # Scan
 set scan_enable_net scan_en

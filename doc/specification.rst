@@ -484,6 +484,114 @@ value drives every register's scan enable. A change of ``scan_en`` therefore
 takes effect for all four columns at the same point of the shift cycle.
 The tester changes ``scan_en`` at least 2 ns before that falling edge.
 
+Clock tree and insertion delay
+------------------------------
+
+The insertion delay from the ``clk`` pin to any register or SRAM clock pin
+is at most 600 ps at every corner, and at most 700 ps on ``clk_ctrl``, so the
+chip tree can balance all 32 clusters. The budget is split as 270 ps for the
+cluster tree up to a tile's clock pin, including the test multiplexer, 280 ps
+for the tile's own tree, and 50 ps in hand. The SRAM clock pins join the
+register tree of their tile. The cluster's own registers are balanced to the
+tile registers' arrival within 30 ps.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - AXI4 master ports
+     - 500 ps input and output delay on ``clk``
+   * - neighbour links
+     - 555 ps input and output delay on ``clk``
+   * - AXI4-Lite ports
+     - 890 ps input and output delay on ``clk_ctrl``
+   * - tile link ports
+     - 640 ps outside the tile each way, leaving 438 ps inside
+   * - tile configuration, reset and scan-enable ports
+     - 500 ps outside the tile
+   * - uncertainty
+     - 33 ps setup and 8 ps hold
+   * - derate
+     - 5% early and late on cells and nets, 10% on the SRAM, whose view is
+       typical only
+
+The tile's link budget follows from the edge tiles. At column 0 or 3 a path
+runs through 438 ps inside the tile, about 47 ps of port buffer at the
+cluster edge, 30 ps of clock offset and 555 ps outside, which with 33 ps of
+uncertainty fills 1,103 ps of the 1,111 ps cycle. A tile-to-tile hop takes
+about 916 ps. Every port of both levels is registered near its pin. SLVT
+cells are at most 32% of all cells, kept for the accumulate loop and the
+switch bypass.
+
+Floorplan
+---------
+
+Tile
+   The tile is a 113.94 um square, R0 in every position. With one lane the
+   placed tile holds about 3,700 um2 of cells (scan, taps, ties, port
+   buffers and repair included) beside 2,809 um2 of SRAM, which fills a
+   111.78 um core to 52%. Each bank's two SRAMs form a mirrored pair in one
+   corner (bank 0 south-west, 1 south-east, 2 north-west, 3 north-east),
+   pins facing a 4 um channel between them that opens toward the centre.
+   The bank's read registers and write multiplexers sit in that channel.
+   The switch sits at the centre with the compute unit beside it. The
+   switch ports sit at the middle of their edges, north and south on M5 and
+   east and west on M4, with east matching west in height and north
+   matching south in position, so every tile instance presents identical
+   ports. Configuration, clock, reset and scan-enable pins are on the south
+   edge beside the south port, ``scan_in`` on the west edge and
+   ``scan_out`` on the east edge at matching heights. Signals use M1 to M6.
+
+Cluster
+   Four tiles, three channels of 10 um and two margins of 8 um across; up
+   the die the strip of shared logic, the lower row, a channel, the upper
+   row and a margin. The strip is sized from the shared logic's area after
+   synthesis (cells plus scan growth and 10%, at 50%), which with 79,000
+   cells makes it 65.9 um tall and the cluster 501.8 x 311.9 um. Channels
+   hold only wires, repeaters and clock cells. The AXI4 pins are centred on
+   the south edge around the clock pin, the AXI4-Lite and test pins take the
+   rest of the south edge, and each link pin faces the tile port it serves.
+   Signals use M1 to M7, and M8 and M9 carry only power.
+
+Power
+-----
+
+Bumps sit on a 50 um grid over the whole cluster, VDD and VSS alternating
+in a checkerboard, each on a 20 um pad. M9 and M8 form a mesh of 1.6 um
+straps at a 10 um pitch, a fifth of the bump pitch, so every pad is crossed
+by straps of its net and fed wherever one crosses it. M7 straps of 0.544 um
+reach down to the tiles' M6 straps and the strip's grid. Inside the tile
+the grid uses M1 and M2 rails with M5 and M6 straps, one M5 strap pair
+running down each SRAM channel, and the M6 straps are the tile's supply
+pins.
+
+The static drop must stay within 3% per rail at 1.25 times the power of the
+sustained matrix multiply. The drop is linear in current, so that is 2.4% at
+the workload's own power, shared as 0.4% inside a tile and 2.0% from the
+bumps to the tile pins and the strip's cells. Each SRAM counts 1.5 mW at one
+access per cycle in place of its Liberty figure. In shift, with every chain
+toggling under the stagger, the drop must stay within 3% per rail.
+
+Test
+----
+
+Every register is a scan flip-flop (SDFHx1), and every clock gate is an
+``ICGx1`` whose test enable is the sampled scan enable. The test
+controller's own registers generate the shift clocks and stay out of the
+chains. Chains are stitched after placement, in placement order. Each tile
+has 8 chains from ``scan_in`` on its west edge to ``scan_out`` on its east
+edge at matching heights, each leaving through a ``DLLx1`` lockup latch,
+open while the tile clock is low, which holds the old bit until the next
+column's phase rises 10 ns later. Cluster chain *j* (row *r* = *j* div 8,
+tile chain *t* = *j* mod 8) runs from ``scan_in[j]`` through a segment of
+shared-logic registers on ``shift_phase0``, then through tile chain *t* of
+tiles (*r*, 0) to (*r*, 3), to ``scan_out[j]``. All 16 chains are within 5%
+of each other in length, and hold must be clean in shift at both corners.
+
 Workload
 --------
 

@@ -27,10 +27,10 @@ sim:
 
 # Sign-off function checks
 bench-tile:
-	$(SIGNOFF) run signoff/rdc_tile.toml --only lock,design,bench --out $(BUILD)/signoff/bench-tile
+	$(SIGNOFF) run signoff/rdc_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/bench-tile
 
 bench-cluster:
-	$(SIGNOFF) run signoff/rdc_cluster.toml --only lock,design,bench --out $(BUILD)/signoff/bench-cluster
+	$(SIGNOFF) run signoff/rdc_cluster.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/bench-cluster
 
 # Four-state reset check (Icarus), and the fault it must catch
 xcheck:

@@ -30,7 +30,10 @@ repair_tie_fanout -separation 1 -max_fanout 16 [lindex $tie_hi 0]
 buffer_ports -inputs -outputs
 
 # Place globally
-set modes [expr {$place_timing_driven ? {-timing_driven -routability_driven} : {-routability_driven}}]
+set modes {-routability_driven}
+if {$place_timing_driven} {
+  lappend modes -timing_driven -timing_driven_net_reweight_overflow $place_reweight_overflow
+}
 global_placement {*}$modes -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
@@ -39,8 +42,11 @@ write_db $out_dir/3_1_global.odb
 # Repair slew, capacitance and fanout, then setup
 repair_design
 if {$place_repair_timing} {
-  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+  # Bound the repair, since at the cluster every iteration retimes the whole strip
+  repair_timing -setup -setup_margin $place_setup_margin -max_iterations 400
+  report_worst_slack -max -digits 1
 }
+write_db $out_dir/3_2_repaired.odb
 
 # Legalize and connect the new cells to the supplies
 detailed_placement

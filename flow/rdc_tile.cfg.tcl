@@ -57,9 +57,12 @@ set m6_offset 0.513
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_timing_driven 1
+set place_reweight_overflow {79 64 49 29 21}
 set place_density 0.62
 set cell_padding 1
-set place_repair_timing 0
+set place_repair_timing 1
+# Repair aims 20 ps past zero, since legalization and the clock tree still take some of it.
+set place_setup_margin 20
 
 # Views for the cluster
 # They come from the placed tile until a routed one exists, so cluster timing

@@ -31,6 +31,7 @@ figure unconstrained_endpoints $unconstrained
 # Setup at the slow corner
 figure setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 figure setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+figure hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set registers [all_registers -clock_pins]
 set data_pins [all_registers -data_pins]
 with_output_to_variable paths {
@@ -107,12 +108,12 @@ dict for {flavour count} $flavours {
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_placement
+close $figures
 
 # Estimate congestion by a short global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -verbose -allow_congestion -congestion_iterations 5 -congestion_report_file $out_dir/congestion.rpt
-close $figures
 
 # Fail on endpoints that no constraint reaches
 if {$unconstrained > 0} {

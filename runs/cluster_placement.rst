@@ -1,0 +1,136 @@
+Cluster placement
+=================
+
+The cluster (501.8 x 311.9 um) holds eight copies of the placed tile above
+a strip of shared logic 66.0 um tall. Synthesis gives the strip about
+81,000 cells, against the 16,000 that the floorplan was first planned
+for. Timing is read at SS in the ``flow`` mode, through
+the tile's timing view written from its placed database, with ideal
+clocks.
+
+First placement
+---------------
+
+The first placement was run outside make, driven by routability alone and
+without timing repair. Most of its failing endpoints lay in the memory
+system, and its worst path runs from the scalar sender of stream port 3
+into the data register of the same sender:
+
+.. code-block:: text
+
+   report: setup_wns_ps                 -941.8
+   report: failing_endpoints_u_memory_system 875
+   report: worst_reg_to_reg_ps          -941.8  u_memory_system.g_port[3].u_port.sca_valid_out$_SDFF_PP0_/QN -> stream_sca_data_out[119]$_DFFE_PP_/D
+   report: worst_input_to_reg_ps        -465.4  m_axi_arready -> u_loader.request_address[33]$_DFFE_PP_/D
+   report: worst_reg_to_output_ps       -72.8  s_axil_phase$_SDFF_PP0_/QN -> s_axil_phase
+
+The path does not enter a tile. It leaves ``sca_valid_out``, selects the
+credit bit for ``can_send``, decides whether the gather queue answers, and
+selects the gathered word or the scalar load word as the data register's
+input. Of its 1,996 ps, about 470 ps are two chains of wire repeaters
+(``wire28397`` and ``wire28396``, then ``wire27020`` to ``wire27014``),
+and two BUFx2 cells that each drive ten loads take 282 ps. The other 18
+cells are the logic itself. The repeaters show that the path reaches well
+beyond port 3, into the gather answer that is read from the coalescer
+lines shared by all ports. Both logic depth and wire share the miss, and
+no timing repair had been run on it.
+
+The ``m_axi_arready`` path has 578 ps after its 500 ps budget. It passes
+the AXI4 port's ``read_ready``, the read arbiter's grant and the loader's
+``request_taken``, which enables the wide ``request_address`` register.
+``s_axil_phase`` leaves a register on ``clk`` with 188 ps to its pin.
+
+Timing-driven placement
+-----------------------
+
+Timing-driven global placement was tried with two reweighting points
+instead of five. It was stopped at the first point, in which the placer
+repairs and then rebuffers the whole strip on one thread:
+
+.. code-block:: text
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+   [INFO RSZ-0038] Inserted 3679 buffers in 785 nets.
+      Iter   |    Area   | Removed | Inserted |   Pins
+           0 |     +0.0% |       0 |        0 |     78867
+
+No tenth of the 78,867 pins was done after more than three minutes, so
+the pass alone would have run past half an hour. The cluster is therefore
+placed for routability only, and timing is left to ``repair_design`` and
+``repair_timing`` after global placement. A probe of ``repair_timing`` on
+the first placement showed no progress line within four minutes, so the
+repair is bounded at 400 iterations.
+
+Placement for routability with repair
+-------------------------------------
+
+The run through ``make place-cluster`` placed the strip for routability
+at a density raised by the placer to 0.64. The placer could not bring the
+routing overflow down and kept its least congested state:
+
+.. code-block:: text
+
+   [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+   [INFO GPL-0041] Total routing overflow: 903.0373
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+
+After ``repair_design`` had buffered 1,222 nets, the setup figures were
+these:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 4926 buffers in 1222 nets.
+   [INFO RSZ-0094] Found 1410 endpoints with setup violations.
+          0* | ... | -1150.310 |  -648303.7 |  -329837.1 |   1410 | stream_sca_data_out\[7\]$_DFFE_PP_/D
+
+The worst endpoint is again a scalar data register of a stream port. The
+picture (``rdc_cluster_placed.png``, after global placement) shows the
+strip filled evenly from edge to edge. At this density the placer has no
+room to gather a port's logic under its column, so nothing keeps a port's
+paths to the shared coalescer and AXI4 logic short.
+
+``repair_timing`` printed no progress line in its first five minutes and
+was stopped, so that run left no legalized database and no report.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first placement
+     - routability placement with ``repair_design``
+   * - setup WNS
+     - -941.8 ps
+     - -1,150.3 ps
+   * - setup TNS
+     - -336,267.6 ps
+     - -329,837.1 ps
+   * - failing endpoints
+     - 1,274
+     - 1,410
+   * - worst endpoint
+     - ``stream_sca_data_out[119]``
+     - ``stream_sca_data_out[7]``
+
+The cluster is far from the goal of -55 ps, and placement settings will
+not close the gap. The next run should carry these fixes together:
+
+* Widen the strip, or lower its utilization, so that each stream port's
+  cells can be held under its column by a placement region found by the
+  instance name ``u_memory_system.g_port[N]``.
+* Register the gather answer ahead of the sender's data multiplexer, and
+  move the ``can_send`` select off the data path, in a form that keeps the
+  link traces cycle for cycle.
+* Let ``repair_timing`` work on the stream port paths first, with a bound
+  that fits the time, once the strip has room for its buffers.
+
+What was not checked
+--------------------
+
+Timing repair did not complete at the cluster, so the ``m_axi_arready``
+path into the loader and the ``s_axil_phase`` output were not judged after
+repair. No cluster figure for utilization, threshold-voltage mix or global
+route overflow exists from this run. The tile views come from the placed
+tile, so every path through a tile is an estimate.

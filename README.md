@@ -43,7 +43,7 @@ beside them are the specification's.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: model tests, `signoff` lock, design and bench at both levels, the tile flow through global placement with its floorplan check, and `signoff --early` at both levels |
+| `make test` | the CI checks: model tests, the four-state reset check, `signoff` lock, design, bench and mutants at both levels, the tile flow through global placement with its floorplan check, and `signoff --early` at both levels |
 | `make sim` | the cluster testbench on the RTL, outside `signoff` |
 | `make model` | the Murphi models of the link protocol and the coalescer (needs rumur) |
 | `make cases` | regenerates the testbench's expected data from the reference model |

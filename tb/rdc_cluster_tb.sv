@@ -51,6 +51,7 @@ module rdc_cluster_tb;
   localparam logic [39:0] GATHER_BASE = 40'h00_0003_0000;
   localparam logic [39:0] LOAD_REGION = 40'h01_0040_0000;
   localparam logic [39:0] STORE_REGION = 40'h01_0060_0000;
+  localparam logic [39:0] HIGH_REGION = 40'hFE_8000_0000;
 
   // Workload size
   localparam int WORK_K = 256;
@@ -164,6 +165,7 @@ module rdc_cluster_tb;
   int                  peer_errors [LINKS];
   bit                  hold_pop [LINKS];
   bit                  hold_send [LINKS];
+  bit                  hold_network_pop [LINKS][3];
   int                  pop_percent [LINKS];
   int                  send_percent [LINKS];
   logic                memory_reset = 1;
@@ -724,7 +726,8 @@ module rdc_cluster_tb;
         peer_send_ready[link][network] = traffic.waiting[link][network].size() > 0;
         peer_send_data[link][network] = peer_send_ready[link][network] ? traffic.waiting[link][network].item(0) : '0;
         peer_send_enable[link][network] = !hold_send[link] && $urandom_range(99) < send_percent[link];
-        peer_pop_enable[link][network] = !hold_pop[link] && $urandom_range(99) < pop_percent[link];
+        peer_pop_enable[link][network] = !hold_pop[link] && !hold_network_pop[link][network] &&
+                                         $urandom_range(99) < pop_percent[link];
       end
     end
   end
@@ -770,6 +773,10 @@ module rdc_cluster_tb;
     hold_send[link] = send;
   endfunction
 
+  function automatic void link_hold_network(input int link, input int network, input bit pop);
+    hold_network_pop[link][network] = pop;
+  endfunction
+
   function automatic void link_rates(input int link, input int pop, input int send);
     pop_percent[link] = pop;
     send_percent[link] = send;
@@ -787,6 +794,7 @@ module rdc_cluster_tb;
     for (int link = 0; link < LINKS; link++) begin
       link_clear(link);
       link_hold(link, 0, 0);
+      for (int network = 0; network < 3; network++) link_hold_network(link, network, 0);
       link_rates(link, 100, 100);
     end
   endfunction
@@ -1513,10 +1521,14 @@ module rdc_cluster_tb;
   function automatic void compute_tile(input int link, input logic [3:0] opcode, input bit a_from_vector,
                                        input bit b_from_vector, input bit reduce, input int shift, input bit enable,
                                        input bit result_scalar, input int accumulate);
-    int tile;
-    int side;
-    tile = link_tile(link);
-    side = link_side(link);
+    compute_tile_at(link_tile(link), link_side(link), opcode, a_from_vector, b_from_vector, reduce, shift, enable,
+                    result_scalar, accumulate);
+  endfunction
+
+  function automatic void compute_tile_at(input int tile, input int side, input logic [3:0] opcode,
+                                          input bit a_from_vector, input bit b_from_vector, input bit reduce,
+                                          input int shift, input bit enable, input bit result_scalar,
+                                          input int accumulate);
     config_route(tile, VECTOR, PORT_LOCAL, from(side));
     config_route(tile, SCALAR, PORT_LOCAL, from(side));
     config_route(tile, result_scalar ? SCALAR : VECTOR, side, SOURCE_LOCAL);
@@ -1611,7 +1623,7 @@ module rdc_cluster_tb;
     end
     check_expected("FMUL cases and FMAC accumulations", 4000);
 
-    // Integer operations, six opcodes per load
+    // Integer operands, edge cases first
     for (int i = 0; i < 24; i++) begin
       case (i)
         0: begin operand_a.push_back(32'h0); operand_b.push_back(32'h0); end
@@ -1627,6 +1639,47 @@ module rdc_cluster_tb;
         default: begin operand_a.push_back($urandom()); operand_b.push_back($urandom()); end
       endcase
     end
+
+    // Reach the lower row through the upper tiles, FMUL first, then minimum and maximum
+    for (int load = 0; load < 2; load++) begin
+      config_clear();
+      for (int column = 0; column < 4; column++) begin
+        for (int network = VECTOR; network <= SCALAR; network++) begin
+          config_route(4 + column, network, PORT_SOUTH, SOURCE_NORTH);
+          config_route(4 + column, network, PORT_NORTH, SOURCE_SOUTH);
+        end
+        if (load == 0) compute_tile_at(column, PORT_NORTH, OP_FMUL, 1, 0, 0, 0, 1, column % 2, 1);
+        else compute_tile_at(column, PORT_NORTH, (column % 2 == 0) ? OP_MIN : OP_MAX, 1, 0, 0, 0, 1, 0, 1);
+      end
+      config_load();
+      clear_all_links();
+      if (load == 0) begin
+        for (int i = 0; i < 256; i++) begin
+          for (int column = 0; column < 4; column++) begin
+            link_send(LINK_NORTH0 + column, VECTOR, 64'(fmul_cases[i][95:64]));
+            link_send(LINK_NORTH0 + column, SCALAR, 64'(fmul_cases[i][63:32]));
+            expect_flit(LINK_NORTH0 + column, (column % 2 == 0) ? VECTOR : SCALAR, 64'(fmul_cases[i][31:0]));
+          end
+        end
+        check_expected("FMUL cases on the lower row", 4000);
+      end else begin
+        foreach (operand_a[n]) begin
+          for (int column = 0; column < 4; column++) begin
+            logic [3:0] opcode;
+            opcode = (column % 2 == 0) ? OP_MIN : OP_MAX;
+            link_send(LINK_NORTH0 + column, VECTOR, 64'(operand_a[n]));
+            link_send(LINK_NORTH0 + column, SCALAR, 64'(operand_b[n]));
+            link_send(LINK_NORTH0 + column, VECTOR, 64'(operand_b[n]));
+            link_send(LINK_NORTH0 + column, SCALAR, 64'(operand_a[n]));
+            expect_flit(LINK_NORTH0 + column, VECTOR, 64'(alu_result(opcode, operand_a[n], operand_b[n])));
+            expect_flit(LINK_NORTH0 + column, VECTOR, 64'(alu_result(opcode, operand_b[n], operand_a[n])));
+          end
+        end
+        check_expected("minimum and maximum on the lower row", 2000);
+      end
+    end
+
+    // Integer operations, six opcodes per load
     for (int load = 0; load < 3; load++) begin
       logic [3:0] opcodes [6];
       config_clear();
@@ -1825,58 +1878,95 @@ module rdc_cluster_tb;
     pattern_t duplicated_read;
     pattern_t nested;
     pattern_t token_pattern;
+    pattern_t token_read;
     logic [63:0] flits [$];
     bit done;
 
     // Step the writes by the lane count, so the words that the reads visit are all written
     linear_write = make_pattern(0, 32 / LANES, LANES);
-    linear_read = make_pattern(1, 8, 3, 2, 7);
+    linear_read = make_pattern(1, 8, 3, 0, 0, 2, 7);
     strided_write = make_pattern(0, 32 / LANES, LANES);
     strided_read = make_pattern(2, 13, 2, 2, 1);
     conflict_write = make_pattern(0, 16, 1);
     conflict_read = make_pattern(0, 16, 1);
-    duplicated_write = make_pattern(496, 32 / LANES, LANES);
+    duplicated_write = make_pattern(496, 8 / LANES, LANES, 2, 8, 2, 16);
     duplicated_read = make_pattern(500, 12, 2, 2, 1);
     nested = make_pattern(10, 4, 4, 3, 16, 2, -60);
     token_pattern = make_pattern(100, 8, 2);
+    token_read = make_pattern(100, 0, 5, 8, 2);
 
     start_run(30000);
     config_clear();
-    banking_tile(LINK_NORTH0, BANKING_LINEAR, 0, linear_write, linear_read, LOCAL_TOKENS_TO_SWITCH);
+    banking_tile(LINK_NORTH0, BANKING_LINEAR, 0, linear_write, linear_read,
+                 LOCAL_TOKENS_TO_SWITCH | LOCAL_READ_WAITS_TOKEN);
     config_route(link_tile(LINK_NORTH0), CONTROL, PORT_NORTH, SOURCE_LOCAL);
-    banking_tile(LINK_NORTH1, BANKING_STRIDED, 3, strided_write, strided_read, 0);
-    banking_tile(LINK_NORTH2, BANKING_STRIDED, 4, conflict_write, conflict_read, 0);
+    config_route(link_tile(LINK_NORTH0), CONTROL, PORT_LOCAL, SOURCE_NORTH);
+    banking_tile(LINK_NORTH1, BANKING_STRIDED, 3, strided_write, strided_read, LOCAL_TOKENS_TO_SWITCH);
+    config_route(link_tile(LINK_NORTH1), CONTROL, PORT_NORTH, SOURCE_LOCAL);
+    banking_tile(LINK_NORTH2, BANKING_STRIDED, 4, conflict_write, conflict_read, LOCAL_TOKENS_TO_SWITCH);
+    config_route(link_tile(LINK_NORTH2), CONTROL, PORT_NORTH, SOURCE_LOCAL);
     banking_tile(LINK_NORTH3, BANKING_DUPLICATED, 0, duplicated_write, duplicated_read, 0);
-    banking_tile(LINK_WEST0, BANKING_STRIDED, 2, nested, nested, 0);
-    banking_tile(LINK_EAST0, BANKING_LINEAR, 0, token_pattern, token_pattern, LOCAL_READ_WAITS_TOKEN);
+    banking_tile(LINK_WEST0, BANKING_STRIDED, 2, nested, nested, LOCAL_READ_WAITS_TOKEN);
+    config_route(link_tile(LINK_WEST0), CONTROL, PORT_LOCAL, SOURCE_WEST);
+    banking_tile(LINK_EAST0, BANKING_LINEAR, 0, token_pattern, token_read, LOCAL_READ_WAITS_TOKEN);
     config_route(link_tile(LINK_EAST0), CONTROL, PORT_LOCAL, SOURCE_EAST);
     config_load();
     clear_all_links();
 
-    // Two passes through both buffers of the linear tile, one pass elsewhere
-    send_pass(LINK_NORTH0, visit_count(linear_write), 16'hA000, flits);
-    expect_buffer(LINK_NORTH0, BANKING_LINEAR, 0, linear_write, flits, linear_read);
-    send_pass(LINK_NORTH0, visit_count(linear_write), 16'hA001, flits);
-    expect_buffer(LINK_NORTH0, BANKING_LINEAR, 0, linear_write, flits, linear_read);
-    expect_flit(LINK_NORTH0, CONTROL, 64'd0);
-    expect_flit(LINK_NORTH0, CONTROL, 64'd1);
-    send_pass(LINK_NORTH1, visit_count(strided_write), 16'hB000, flits);
-    expect_buffer(LINK_NORTH1, BANKING_STRIDED, 3, strided_write, flits, strided_read);
-    send_pass(LINK_NORTH2, visit_count(conflict_write), 16'hC000, flits);
-    expect_buffer(LINK_NORTH2, BANKING_STRIDED, 4, conflict_write, flits, conflict_read);
+    // Queue six tokens for seven passes through both buffers of the linear tile
+    for (int token = 0; token < 6; token++) link_send(LINK_NORTH0, CONTROL, 64'(token));
+    for (int pass = 0; pass < 7; pass++) begin
+      send_pass(LINK_NORTH0, visit_count(linear_write), 16'hA000 + 16'(pass), flits);
+      expect_buffer(LINK_NORTH0, BANKING_LINEAR, 0, linear_write, flits, linear_read);
+      expect_flit(LINK_NORTH0, CONTROL, 64'(pass % 2));
+    end
+
+    // Leave the buffer-ready tokens of two tiles unread for eight passes
+    link_hold_network(LINK_NORTH1, CONTROL, 1);
+    link_hold_network(LINK_NORTH2, CONTROL, 1);
+    for (int pass = 0; pass < 8; pass++) begin
+      send_pass(LINK_NORTH1, visit_count(strided_write), 16'hB000 + 16'(pass), flits);
+      expect_buffer(LINK_NORTH1, BANKING_STRIDED, 3, strided_write, flits, strided_read);
+      expect_flit(LINK_NORTH1, CONTROL, 64'(pass % 2));
+      send_pass(LINK_NORTH2, visit_count(conflict_write), 16'hC000 + 16'(pass), flits);
+      expect_buffer(LINK_NORTH2, BANKING_STRIDED, 4, conflict_write, flits, conflict_read);
+      expect_flit(LINK_NORTH2, CONTROL, 64'(pass % 2));
+    end
+
+    // Single passes elsewhere
     send_pass(LINK_NORTH3, visit_count(duplicated_write), 16'hD000, flits);
     expect_buffer(LINK_NORTH3, BANKING_DUPLICATED, 0, duplicated_write, flits, duplicated_read);
     send_pass(LINK_WEST0, visit_count(nested), 16'hE000, flits);
     expect_buffer(LINK_WEST0, BANKING_STRIDED, 2, nested, flits, nested);
     send_pass(LINK_EAST0, visit_count(token_pattern), 16'hF000, flits);
-    expect_buffer(LINK_EAST0, BANKING_LINEAR, 0, token_pattern, flits, token_pattern);
+    expect_buffer(LINK_EAST0, BANKING_LINEAR, 0, token_pattern, flits, token_read);
 
-    // The tile that waits for a token must not read before it arrives
+    // Four tokens fill the link and two the queue, so the seventh write pass must wait
+    wait_count(LINK_NORTH1, VECTOR, 6 * visit_count(strided_read), 3000, done);
+    wait_count(LINK_NORTH2, VECTOR, 6 * visit_count(conflict_read), 3000, done);
+    wait_count(LINK_NORTH0, VECTOR, 6 * visit_count(linear_read), 3000, done);
     step(150);
+    check(link_count(LINK_NORTH1, VECTOR) == 6 * visit_count(strided_read),
+          $sformatf("strided tile read %0d flits with its tokens held, expected six passes of %0d",
+                    link_count(LINK_NORTH1, VECTOR), visit_count(strided_read)));
+    check(link_count(LINK_NORTH2, VECTOR) == 6 * visit_count(conflict_read),
+          $sformatf("conflict tile read %0d flits with its tokens held, expected six passes of %0d",
+                    link_count(LINK_NORTH2, VECTOR), visit_count(conflict_read)));
+
+    // Every tile that waits for a token must not read before it arrives
+    check(link_count(LINK_NORTH0, VECTOR) == 6 * visit_count(linear_read),
+          $sformatf("linear tile read %0d flits with six tokens, expected six passes of %0d",
+                    link_count(LINK_NORTH0, VECTOR), visit_count(linear_read)));
+    check(link_count(LINK_WEST0, VECTOR) == 0,
+          $sformatf("nested tile read without its token (%0d flits)", link_count(LINK_WEST0, VECTOR)));
     check(link_count(LINK_EAST0, VECTOR) == 0,
           $sformatf("read pass started without its token (%0d flits)", link_count(LINK_EAST0, VECTOR)));
+    link_send(LINK_NORTH0, CONTROL, 64'h6);
+    link_send(LINK_WEST0, CONTROL, 64'hA5);
     link_send(LINK_EAST0, CONTROL, 64'h5A);
-    check_expected("linear, strided, conflicting stride, duplicated, nested counters, buffer swap, token wait", 2000);
+    link_hold_network(LINK_NORTH1, CONTROL, 0);
+    link_hold_network(LINK_NORTH2, CONTROL, 0);
+    check_expected("linear, strided, conflicting stride, duplicated, nested counters, buffer swap, token wait", 3000);
   endtask
 
   // Full-rate read stream and map operations
@@ -2180,6 +2270,34 @@ module rdc_cluster_tb;
       check(fills == 1, $sformatf("line %0d fetched %0d times", line, fills));
     end
     wait_streams(16'h2222, 500, done);
+
+    // Send one index more than the count on every port, from a base far above 4 GB
+    memory.latency = 6;
+    fill_pattern(HIGH_REGION, 'h1000);
+    for (int column = 0; column < 4; column++) begin
+      stream_setup(4 * column + CHANNEL_SCALAR_LOAD, HIGH_REGION + 40'd4, 3);
+      stream_start(4 * column + CHANNEL_SCALAR_LOAD, 1);
+      for (int j = 0; j < 4; j++) begin
+        int index;
+        index = 8 * column + 9 * j;
+        link_send(LINK_NORTH0 + column, SCALAR, 64'(index));
+        if (j < 3) expect_flit(LINK_NORTH0 + column, SCALAR, 64'(memory.read_word(HIGH_REGION + 40'(4 + 4 * index))));
+      end
+    end
+    wait_streams(16'h2222, 1000, done);
+    check(done, "gathers of three indices did not end with a fourth index waiting");
+    step(100);
+    check_expected("three of four indices on every port", 500);
+
+    // Let a gather of one take the waiting index
+    for (int column = 0; column < 4; column++) begin
+      stream_setup(4 * column + CHANNEL_SCALAR_LOAD, HIGH_REGION + 40'd4, 1);
+      stream_start(4 * column + CHANNEL_SCALAR_LOAD, 1);
+      expect_flit(LINK_NORTH0 + column, SCALAR, 64'(memory.read_word(HIGH_REGION + 40'(4 + 4 * (8 * column + 27)))));
+    end
+    check_expected("index left for the next gather", 500);
+    wait_streams(16'h2222, 500, done);
+    check(done, "gathers of one index did not end");
   endtask
 
   // Dense load and store channels, and a stalled consumer
@@ -2190,6 +2308,7 @@ module rdc_cluster_tb;
 
     start_run(40000);
     fill_pattern(LOAD_REGION, 'h8000);
+    fill_pattern(HIGH_REGION, 'h8000);
     config_clear();
     for (int column = 0; column < 4; column++) config_column_path(column);
     config_load();
@@ -2209,8 +2328,8 @@ module rdc_cluster_tb;
       store_base = STORE_REGION + 40'(column * 'h2000);
       stream_setup(4 * column + CHANNEL_VECTOR_LOAD, load_base, 3, 2, 'h100, 2, 'h400);
       expect_load(LINK_NORTH0 + column, VECTOR, load_base, 3, 2, 'h100, 2, 'h400);
-      stream_setup(4 * column + CHANNEL_SCALAR_LOAD, LOAD_REGION + 40'(column * 'h2000 + 'h1800), 5);
-      expect_load(LINK_NORTH0 + column, SCALAR, LOAD_REGION + 40'(column * 'h2000 + 'h1800), 5);
+      stream_setup(4 * column + CHANNEL_SCALAR_LOAD, HIGH_REGION + 40'(column * 'h2000 + 'h1800), 3, 2, 'h100);
+      expect_load(LINK_NORTH0 + column, SCALAR, HIGH_REGION + 40'(column * 'h2000 + 'h1800), 3, 2, 'h100);
       stream_setup(4 * column + CHANNEL_VECTOR_STORE, store_base, 4, 2, 'h200);
       send_store(LINK_NORTH0 + column, VECTOR, 8, 32'(16'h7100 + column));
       stream_setup(4 * column + CHANNEL_SCALAR_STORE, store_base + 40'h1000, 3);

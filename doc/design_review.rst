@@ -52,7 +52,7 @@ Findings on the plan
        4 products of a 256-long accumulation, and runs map operations at
        40%.
      - serious
-     - A 12-entry result queue with a locally counted room check; only
+     - A 12-entry result queue with a locally counted room check. Only
        firings that make a result reserve room.
      - ``workload`` (K = 256) and ``full_rate`` (map operation rate
        asserted)
@@ -73,7 +73,7 @@ Findings on the plan
        is loaded with 0 at the release, and the control registers stay in
        reset for two more ``clk_ctrl`` cycles.
      - ``reset_lite`` (mid-traffic, AXI4-Lite access in the first cycle
-       after); four-state simulation (listed as open until it runs)
+       after), and ``make xcheck``, the four-state reset check
    * - 7
      - A reset on one side of a link leaves the other side with stale
        credits and flits, and a one-cycle reset lets 5 flits reach a 4-entry
@@ -95,7 +95,7 @@ Findings on the plan
      - A core reset with a write burst half sent and a read outstanding lets
        the next load take old data and the next store finish the old burst.
      - serious
-     - Outstanding counts survive a core reset; the master sends owed beats
+     - Outstanding counts survive a core reset, and the master sends owed beats
        with WSTRB 0 and drops stale responses before new issue.
      - ``reset_core`` (memory model not reset)
    * - 10
@@ -165,13 +165,13 @@ Second reading of the plan
        accepted.
      - serious
      - The AR, AW and W output registers are outside the core reset and
-       hold until accepted; a request counts at its handshake.
+       hold until accepted, and a request counts at its handshake.
      - ``reset_core`` (AR, AW and W each stalled at the reset)
    * - 18
      - Tiles act on a partly loaded configuration while their links already
        carry data.
      - serious
-     - ``config_run`` from the loader; until it rises nothing moves and
+     - ``config_run`` from the loader. Until it rises nothing moves and
        input FIFOs keep their flits.
      - ``registers`` (traffic on an edge link before the configuration
        completes)
@@ -210,6 +210,6 @@ Found in the project
        latency of 8 to 12 cycles.
      - moderate
      - Scalar load channels buffer 5 beats and issue a read as soon as one
-       beat is free; the workload then holds 7/8 up to a latency of 28
+       beat is free. The workload then holds 7/8 up to a latency of 28
        cycles.
      - ``workload`` (7.79 lane operations per cycle)

@@ -59,6 +59,6 @@ Test
 
 Tie ``test_mode`` low in the functional mode. In shift and capture, ``test_clk``
 drives the four shift phases. Change ``scan_en`` at least 2 ns before the
-falling edge of ``test_clk`` that follows the rise of ``shift_phase3``; it
+falling edge of ``test_clk`` that follows the rise of ``shift_phase3``, and it
 takes effect for all four tile columns at that point. The scan chain and
 phase map is a hand-off view of the block.

@@ -15,7 +15,7 @@ Conventions
 Every signal is active high unless its name ends in ``_n``. All ports of a
 level are sampled and driven on the rising edge of the clock named in its
 table. "Word" always means 32 bits. A configuration or register field that
-is wider than the value written keeps the low bits; unused bits read as zero.
+is wider than the value written keeps the low bits, and unused bits read as zero.
 
 Link signals
 ------------
@@ -67,7 +67,7 @@ prefix: ``north_``, ``east_``, ``south_`` or ``west_`` on the tile, and
 A flit is valid for exactly one cycle. The data signals carry a flit only in
 a cycle where their valid is high, and can change in other cycles. Every
 ``_out`` signal comes from a register. A sender holds 0 to 4 credits for each network and sends a flit
-only while it holds at least one; each flit sent uses one credit. The link
+only while it holds at least one, and each flit sent uses one credit. The link
 is up in a cycle where both ``P_up_out`` and ``P_up_in`` are high. The link
 protocol, including what happens when it goes down, is in the specification
 (Links and credits).
@@ -330,7 +330,7 @@ A and B. Every operation except FMAC makes one result per firing. FMAC makes
 one result per ``accumulate_count`` firings. With ``reduce`` set, an FMAC
 result is one word (the sum over the lanes) that leaves as a single scalar
 flit on the scalar network, or in lane 0 of a vector flit with the other
-lanes zero; ``shift`` is then ignored. Without it, lane *i* of the result moves
+lanes zero, and ``shift`` is then ignored. Without it, lane *i* of the result moves
 to lane (*i* + ``shift``) modulo ``LANES``, and on the scalar network the
 result leaves as ``LANES`` flits, lane 0 first.
 
@@ -387,7 +387,7 @@ Memory unit
 
 A pass of an address generator visits ``count0 x count1 x count2`` addresses,
 ``base + c0 x stride0 + c1 x stride1 + c2 x stride2``, with counter 0 the
-fastest, modulo the buffer's size (1,024 words; 512 in duplicated banking).
+fastest, modulo the buffer's size (1,024 words, or 512 in duplicated banking).
 Each visit is one access of ``LANES`` words: lane *i* uses the address plus
 *i* (linear and duplicated) or plus *i* x ``lane_stride`` (strided). The
 banking modes, the strides that strided banking serves and the outcome of a
@@ -527,7 +527,7 @@ one.
    * - 9
      - read: coalescer line fills
 
-Responses of different IDs may come back in any order; responses of one ID
+Responses of different IDs may come back in any order, but responses of one ID
 must come back in request order. An ``rresp`` or ``bresp`` other than OKAY
 sets a sticky bit in ERROR and the data is used as returned.
 
@@ -540,7 +540,7 @@ AXI4-Lite slave
 ``s_axil_bready``, ``s_axil_araddr[11:0]``, ``s_axil_arvalid``,
 ``s_axil_arready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``,
 ``s_axil_rvalid``, ``s_axil_rready``. All are on ``clk_ctrl``. Address bits
-[1:0] are ignored. The slave takes one write and one read at a time; the
+[1:0] are ignored. The slave takes one write and one read at a time, and the
 write address and data may arrive in either order or together. A byte whose
 strobe is low is not written.
 

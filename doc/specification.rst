@@ -185,7 +185,7 @@ per cycle. The 8-cycle ``up`` hold is margin: the model also passes with a
 hold of one cycle.
 
 The switch's local port obeys the same rules toward the compute unit's
-operand FIFOs and the local vector FIFO of the memory unit write port; the
+operand FIFOs and the local vector FIFO of the memory unit write port. The
 local port is up whenever the tile is out of reset.
 
 Tile
@@ -197,7 +197,7 @@ Switch box
 Five ports (north, east, south, west, local) carry the three networks. The
 configuration gives each output of each network a source port or none. A hop
 is one cycle: route select, credit check and output register. An input moves
-when every output that selects it holds a credit; it then enters all of them
+when every output that selects it holds a credit. It then enters all of them
 at once. The local output's scalar network feeds the compute unit's scalar
 operand FIFO, and its vector network feeds the compute unit's vector operand
 FIFO or the memory unit's write port. The local input takes the compute
@@ -244,7 +244,7 @@ credit and the pipeline never stalls.
 
 Number formats
    BF16 is the upper half of an FP32 number: sign, 8 exponent bits, 7
-   fraction bits. A BF16 operand is bits [15:0] of a lane word; bits [31:16]
+   fraction bits. A BF16 operand is bits [15:0] of a lane word. Bits [31:16]
    are ignored. Subnormal inputs and results are flushed to zero of the same
    sign. Exponent overflow gives infinity. A NaN input, infinity times zero,
    and the sum of infinities of opposite sign give the canonical NaN
@@ -259,9 +259,9 @@ Multiply
 
 Add
    FP32 addition rounds to nearest, ties to even, then flushes a subnormal
-   result to zero. The sum of two zeros is -0 only if both are -0; an exact
+   result to zero. The sum of two zeros is -0 only if both are -0. An exact
    zero sum of nonzero operands is +0. A sum is flushed exactly when its exact
-   value is below 2^-126 in magnitude; such a sum is always exact, so
+   value is below 2^-126 in magnitude. Such a sum is always exact, so
    rounding never changes a flushed result. An overflowing sum gives infinity
    with the sign of the exact sum.
 
@@ -272,7 +272,7 @@ Accumulate (FMAC)
    accumulation the lane result is partial sum 0 plus partial sum 1 (partial
    sum 1 is +0 when the count is 1). With ``reduce``, the lanes' results are
    added as lane 0 + lane 1 for two lanes, and (lane 0 + lane 1) + lane 2
-   for three; with one lane ``reduce`` returns the lane result unchanged.
+   for three. With one lane ``reduce`` returns the lane result unchanged.
    ``reduce`` has no effect on other opcodes. Stage 5 and the reduction stages are separate adders, so the
    next accumulation starts in the cycle after the last product of the
    previous one.
@@ -327,10 +327,10 @@ Banking maps a buffer word address *w* to a bank and a row:
      - 512 words
 
 Linear banking puts lane *i* at address + *i*. Strided banking puts it at
-address + *i* x ``lane_stride``; the lanes fall in distinct banks exactly
+address + *i* x ``lane_stride``. The lanes fall in distinct banks exactly
 when ``lane_stride`` mod 4 is 1, 2 or 3 for two lanes (1 or 3 for three
 lanes). Duplicated banking writes every word to both copies, so any two words
-can be read in one cycle. It serves two lanes; with one lane, reads use the
+can be read in one cycle. It serves two lanes. With one lane, reads use the
 first copy. If two lanes of
 one access map to one bank, the bank is addressed by the lower lane, and the
 higher lane reads that word or, for a write, is not written. A ``lane_stride``
@@ -378,7 +378,7 @@ Four stream ports, one per column, are the far side of the south links of
 the lower tiles, with the same credits and ``up`` wires. Each has four
 channels (interface, Register map): vector load, scalar load, vector store
 and scalar store. A channel reads its settings from the channel registers
-throughout its run; they cannot change meanwhile, because writes to a running
+throughout its run. They cannot change meanwhile, because writes to a running
 channel's registers are refused. A load channel reads the beats that its counters give and
 sends them to the tile, as ``256 / VEC_BITS`` vector flits (rounded down) or
 8 scalar flits per beat, the lowest bits first. A store channel packs the
@@ -547,7 +547,7 @@ Tile
    ``scan_out`` on the east edge at matching heights. Signals use M1 to M6.
 
 Cluster
-   Four tiles, three channels of 10 um and two margins of 8 um across; up
+   Four tiles, three channels of 10 um and two margins of 8 um across. Up
    the die the strip of shared logic, the lower row, a channel, the upper
    row and a margin. The strip is sized from the shared logic's area after
    synthesis (cells plus scan growth and 10%, at 50%), which with 79,000
@@ -599,7 +599,7 @@ The sustained matrix multiply computes C = A x B in BF16 with FP32 results.
 The tiles of column *c* share a block of B columns, K x ``LANES``, which the
 vector load channel of stream port *c* multicasts into both tiles' write
 buffers. A rows for the lower tiles enter at column 0 and flow east along the
-lower row on the scalar network; those for the upper tiles enter at column 3,
+lower row on the scalar network. Those for the upper tiles enter at column 3,
 turn north and flow west. Each lane multiplies the broadcast A element by its
 own B element, read from the memory unit straight into operand A. The next B
 block loads while the current one is read. The upper tiles' results go south

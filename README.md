@@ -17,7 +17,27 @@ measured it.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from commit `832b2db` unless stated. No level has a clock
+tree or routing yet, so clocks are ideal and nothing below comes from
+extracted parasitics.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, tile | 1,111 ps, WNS >= 0 | +17.2 ps after placement and repair | `runs/tile_placement.rst` |
+| core clock at SS, cluster | 1,111 ps, WNS >= 0 | -941.8 ps after placement, no repair | `runs/cluster_placement.rst` |
+| sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.792 of 8 lane operations per cycle (97.4%), `LANES` = 1 | `signoff` bench, `+test=workload` |
+| tile size | about 28,000 cells, 8 SRAMs | 25,247 cells after synthesis, 31,363 placed | `runs/first_synthesis.rst`, `runs/tile_placement.rst` |
+| shared logic size | about 16,000 cells | 74,648 logic cells after synthesis | `signoff` size; listed in `signoff/pending` |
+| tile outline | near-square, aspect <= 1.3, 52% | 113.94 um square, 51.6% | `runs/tile_placement.rst` |
+| cluster outline | two rows of four tiles above a strip, channels <= 12 um | 501.8 x 311.9 um, channels 9.6 to 10.0 um, strip 65.9 um | `runs/cluster_placement.rst` |
+| SLVT share | at most 32% of cells | tile 6.0%, strip 7.1% | placement reports |
+| static IR drop, cluster share | 2.0% at the workload's power | grid-only 1.22% (VDD), 1.24% (VSS) at the estimated current | `runs/cluster_grid_drop.rst` |
+| insertion delay | 600 ps on `clk`, 700 ps on `clk_ctrl` | not measured, no clock tree | |
+| hold, shift and capture | clean at SS and FF | not measured | |
+| scan chains | 16, balanced within 5%, lockup latches | not stitched | |
+| four-state reset check | no control output unknown after reset | passes, three scenarios | `make xcheck` |
+| sign-off | SIGNOFF PASS at both levels | lock, design, bench pass at both levels; the full run has not been made | `make test` |
+
 
 ## Documents
 
@@ -53,4 +73,13 @@ The test command is `make test`.
 
 ## Open
 
-OPEN_LIST
+- The cluster misses timing by 942 ps at placement. The worst paths run
+  through the stream ports' gather answer and link senders across the
+  strip (`runs/cluster_placement.rst`).
+- The shared logic is 74,648 logic cells against the 48,000 that the
+  locked size allows, because of the storage the specification requires.
+- Clock trees, scan stitching, routing, GDS, the hand-off views and the full
+  `signoff` run at both levels are not built yet, and nor are the scan shift
+  simulation, flat timing, insertion-delay and shift IR-drop scripts.
+- The cluster's mutants catch rate is below the bar (see `signoff/pending`).
+

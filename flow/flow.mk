@@ -53,7 +53,7 @@ $(TILE)/1_synth/stamp: $(call design_files,rdc_tile) flow/synth.tcl flow/rdc_til
 	$(write_stamp)
 
 $(TILE)/1_synth/rdc_tile.v: $(TILE)/1_synth/stamp
-	$(call flow_step,rdc_tile,$(YOSYS) -m slang -c flow/synth.tcl,$(@D)/synth.log)
+	$(call flow_step,rdc_tile,$(YOSYS) -c flow/synth.tcl,$(@D)/synth.log)
 
 # Tile floorplan, scan flip-flops, SRAMs, pins and grid
 $(TILE)/2_floorplan/stamp: $(TILE)/1_synth/rdc_tile.v constraints/rdc_tile.sdc flow/rdc_tile.cfg.tcl \
@@ -119,7 +119,7 @@ $(CLUSTER)/1_synth/stamp: $(call design_files,rdc_cluster) flow/synth.tcl flow/r
 	$(write_stamp)
 
 $(CLUSTER)/1_synth/rdc_cluster.v: $(CLUSTER)/1_synth/stamp
-	$(call flow_step,rdc_cluster,$(YOSYS) -m slang -c flow/synth.tcl,$(@D)/synth.log)
+	$(call flow_step,rdc_cluster,$(YOSYS) -c flow/synth.tcl,$(@D)/synth.log)
 
 # Cluster floorplan, tiles, pins and grid
 $(CLUSTER)/2_floorplan/stamp: $(CLUSTER)/1_synth/rdc_cluster.v $(TILE)/views/rdc_tile.lef constraints/rdc_cluster.sdc \

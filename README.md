@@ -25,7 +25,7 @@ extracted parasitics.
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps, WNS >= 0 | +17.2 ps after placement and repair | `runs/tile_placement.rst` |
 | core clock at SS, cluster | 1,111 ps, WNS >= 0 | -941.8 ps after placement, no repair | `runs/cluster_placement.rst` |
-| sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.792 of 8 lane operations per cycle (97.4%), `LANES` = 1 | `signoff` bench, `+test=workload` |
+| sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.792 of 8 lane operations per cycle (97.4%), `LANES` = 1 | `runs/bench_and_mutants.rst` |
 | tile size | about 28,000 cells, 8 SRAMs | 25,247 cells after synthesis, 31,363 placed | `runs/first_synthesis.rst`, `runs/tile_placement.rst` |
 | shared logic size | about 16,000 cells | 74,648 logic cells after synthesis | `signoff` size; listed in `signoff/pending` |
 | tile outline | near-square, aspect <= 1.3, 52% | 113.94 um square, 51.6% | `runs/tile_placement.rst` |
@@ -36,7 +36,8 @@ extracted parasitics.
 | hold, shift and capture | clean at SS and FF | not measured | |
 | scan chains | 16, balanced within 5%, lockup latches | not stitched | |
 | four-state reset check | no control output unknown after reset | passes, three scenarios | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench pass at both levels; the full run has not been made | `make test` |
+| mutants | 26 of 30 and 14 of 20 caught | cluster 26 and 19, tile 27 and 15 | `runs/bench_and_mutants.rst` |
+| sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; the full run has not been made | `make test` |
 
 
 ## Documents
@@ -81,5 +82,7 @@ The test command is `make test`.
 - Clock trees, scan stitching, routing, GDS, the hand-off views and the full
   `signoff` run at both levels are not built yet, and nor are the scan shift
   simulation, flat timing, insertion-delay and shift IR-drop scripts.
-- The cluster's mutants catch rate is below the bar (see `signoff/pending`).
+- Five mutants survive in the cluster draw and eight in the tile's, though
+  both levels pass the bars; the reasons are in `runs/bench_and_mutants.rst`.
+- Coverage and gate-level simulation have not been run.
 

@@ -83,6 +83,7 @@ The test command is `make test`.
   `signoff` run at both levels are not built yet, and nor are the scan shift
   simulation, flat timing, insertion-delay and shift IR-drop scripts.
 - Five mutants survive in the cluster draw and eight in the tile's, though
-  both levels pass the bars; the reasons are in `runs/bench_and_mutants.rst`.
+  both levels pass the bars. The cluster's are explained in
+  `runs/bench_and_mutants.rst`; the tile's have not been analysed.
 - Coverage and gate-level simulation have not been run.
 

@@ -544,6 +544,9 @@ AXI4-Lite slave
 write address and data may arrive in either order or together. A byte whose
 strobe is low is not written.
 
+``s_axil_bresp`` and ``s_axil_rresp`` reset to OKAY and hold the last
+response while their valid is low.
+
 Responses: OKAY (0) for an access to a listed register, SLVERR (2) for a
 write to a read-only register or to a register that is locked while its unit
 is busy (nothing changes), and DECERR (3) for an address outside the map

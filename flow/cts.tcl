@@ -35,20 +35,31 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_clocks] macro clock pins held off the tree"
 
+# Hold the trunk's pins off the tree
+if {[info exists cts_trunk_port]} {
+  source [file join [file dirname [info script]] cts_trunk.tcl]
+  hold_trunk_pins
+}
+
 # Build the tree
 # Dummy loads are left out, because the kit's LEF has no view of the cell the builder picks for them.
 clock_tree_synthesis -dont_use_dummy_load -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -repair_clock_nets
+  {*}$cts_balance_args -repair_clock_nets
 
-# Hang each macro on the leaf net of its nearest register
-# Only registers on the ungated tree count, since the macros' clocks are not gated.
+# Give each macro a leaf buffer beside that of its nearest register
+# Only registers on the ungated tree count, since the macros' clocks are not
+# gated. A leaf buffer of its own keeps the SRAM's large clock pin off the
+# registers' leaf, whose clock slew it would break.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
     continue
@@ -72,9 +83,46 @@ dict for {name net_name} $macro_clocks {
   if {$best eq ""} {
     error "no register leaf net found for $name"
   }
-  $iterm connect $best
-  puts [format "cts: %s clocked from %s, %.1f um away" $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set upstream [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_[string map {. _ \\ {} [ _ ] _} $name]]
+  set leaf [odb::dbNet_create $block [$buffer getName]_clk]
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  $buffer setLocation [lindex $pin_xy 1] [lindex $pin_xy 2]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked from its own buffer beside %s, %.1f um away" $name [$leaf_buffer getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Join the trunk's pins again
+if {[info exists cts_trunk_port]} {
+  join_trunk_pins
+}
+
+# Size each clock gate by the registers that it drives
+# The tree builder leaves a gate's few registers on its output unbuffered, and
+# an ICGx1 then breaks the clock-pin slew limit from about 12 of them.
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  set size ""
+  foreach {fanout cell} $cts_gate_sizes {
+    if {$sinks > $fanout} {
+      set size $cell
+    }
+  }
+  if {$size ne ""} {
+    set flavour [lindex [split [[$inst getMaster] getName] _] end]
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour]
+    incr resized
+  }
+}
+puts "cts: $resized clock gates resized by their load"
 
 # Time with the tree, in the mode that the repair works in
 if {$cts_repair_mode ne $cts_mode} {
@@ -88,6 +136,11 @@ set ::clock_tree_built 1
 read_sdc $root_dir/constraints/$top.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Balance the trunk to the registers
+if {[info exists cts_trunk_port]} {
+  balance_trunk
+}
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -22,3 +22,35 @@ set cts_cluster_size 20
 set cts_cluster_diameter 30
 set cts_setup_margin 10
 set cts_hold_margin 10
+
+# Clock gates driving more registers than each figure get the larger cell
+set cts_gate_sizes {10 ICGx2 16 ICGx3 24 ICGx4}
+
+# Clock trunk
+# The column multiplexers take the functional clock from a trunk of their
+# own, since the tree builder would balance them to the shared logic's tree.
+# The trunk is then delayed until the tile registers, which clock
+# cts_tile_latency after the tile's pin (SS, routed tile), meet the shared
+# logic's registers. The divider is clocked from the root of the shared
+# logic's tree, so that clk_ctrl does not add its tree to the full clk latency.
+set cts_trunk_port clk
+set cts_trunk_pins {u_clock_mux_column*.u_mux A1}
+set cts_root_pins {u_clock_divider.divided* CLK}
+set cts_balance_clock clk
+set cts_tile_latency 215
+set cts_delay_cell BUFx4_ASAP7_75t_L
+set cts_delay_step 18
+set cts_delay_limit 24
+
+# Clock cells of the RTL
+# The multiplexers and the divider's buffer are sized up, since an AO22x1
+# multiplexer took 100 ps to drive the wire to the root of the shared tree.
+# A buffer beside the multiplexers made the builder balance the registers
+# with 13 more delay buffers, so the multiplexers drive the roots directly.
+set cts_clock_cells {u_clock_mux_*.u_mux AO22x2 u_clock_divider.u_buffer BUFx12}
+set cts_root_multiplexers {}
+
+# Gated branches are balanced to the registers
+# Without that (-no_insertion_delay) the latest register came no earlier,
+# and the spread at SS grew from 46 to 162 ps between the 10th and 90th percentiles.
+set cts_balance_args {}

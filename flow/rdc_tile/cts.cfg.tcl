@@ -12,3 +12,9 @@ set cts_cluster_size 20
 set cts_cluster_diameter 30
 set cts_setup_margin 10
 set cts_hold_margin 15
+
+# Clock gates driving more registers than each figure get the larger cell
+set cts_gate_sizes {10 ICGx2 16 ICGx3 24 ICGx4}
+
+# Gated branches are balanced to the registers
+set cts_balance_args {}

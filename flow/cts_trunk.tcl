@@ -1,0 +1,207 @@
+# Clock trunk to the tiles
+
+# Put a buffer behind an output pin, near a point, and return it
+proc buffer_behind {iterm cell name x y} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set buffered [odb::dbNet_create $block ${name}_out]
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal]} {
+      $sink disconnect
+      $sink connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Take the trunk's pins and the root pins off the tree
+proc hold_trunk_pins {} {
+  global cts_trunk_pins cts_root_pins held_pins cts_clock_cells cts_root_multiplexers cts_root_buffer
+  set block [ord::get_db_block]
+  set held_pins {}
+  foreach {pattern pin} [concat $cts_trunk_pins $cts_root_pins] {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      set where [expr {[lsearch -exact $cts_trunk_pins $pattern] >= 0 ? "trunk" : "root"}]
+      lappend held_pins [list [$inst getName] $pin [[$iterm getNet] getName] $where]
+      $iterm disconnect
+      incr found
+    }
+    if {!$found} {
+      error "no instance matches $pattern"
+    }
+  }
+  puts "cts: [llength $held_pins] pins held off the tree for the trunk"
+
+  # Size the clock cells of the RTL, and buffer the roots beside their multiplexers
+  # An AO22x1 multiplexer cannot drive the wire to the root of the tree.
+  foreach {pattern cell} $cts_clock_cells {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        set flavour [lindex [split [[$inst getMaster] getName] _] end]
+        $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_$flavour]
+        puts "cts: [$inst getName] is now ${cell}"
+      }
+    }
+  }
+  foreach name $cts_root_multiplexers {
+    set inst [$block findInst $name]
+    set output [$inst findITerm Y]
+    lassign [$output getAvgXY] found x y
+    buffer_behind $output $cts_root_buffer [string map {. _} $name]_root_buffer $x $y
+  }
+}
+
+# Join the held pins again
+# Root pins go back on their own net, the root of the shared logic's tree.
+# The trunk starts with a buffer at the clock port, and each multiplexer on it
+# drives its tiles through a buffer of its own.
+proc join_trunk_pins {} {
+  global cts_trunk_port cts_root_buffer held_pins trunk_buffer
+  set block [ord::get_db_block]
+  set port [$block findBTerm $cts_trunk_port]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[[$block getCoreArea] yMin] + 2 * [$block getDbUnitsPerMicron]}]
+  set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clock_trunk_buffer]
+  set trunk [odb::dbNet_create $block clock_trunk]
+  [$trunk_buffer findITerm A] connect [$port getNet]
+  [$trunk_buffer findITerm Y] connect $trunk
+  $trunk_buffer setLocation $x $y
+  $trunk_buffer setPlacementStatus PLACED
+
+  foreach entry $held_pins {
+    lassign $entry name pin net_name where
+    set inst [$block findInst $name]
+    if {$where eq "root"} {
+      [$inst findITerm $pin] connect [$block findNet $net_name]
+      continue
+    }
+    [$inst findITerm $pin] connect $trunk
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        buffer_behind $iterm $cts_root_buffer [string map {. _} $name]_clock_buffer $x $y
+      }
+    }
+  }
+  puts "cts: trunk from $cts_trunk_port drives [expr {[llength [$trunk getITerms]] - 1}] multiplexers"
+}
+
+# Return the mean latency at the tile clock pins and at the registers, in ps
+proc mean_latencies {corner} {
+  global tile_master cts_balance_clock
+  set registers {}
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $cts_balance_clock] {
+    lappend registers [dict get $times $corner]
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} {
+      continue
+    }
+    set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+    dict for {clock times} [::clock_arrival::at_vertex $vertex rise] {
+      lappend pins [dict get $times $corner]
+    }
+  }
+  if {![llength $pins] || ![llength $registers]} {
+    error "no clock arrival at the tile pins or the registers"
+  }
+  set mean_pin [expr {1e12 * [tcl::mathop::+ {*}$pins] / [llength $pins]}]
+  set mean_register [expr {1e12 * [tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  return [list $mean_pin $mean_register [expr {1e12 * [tcl::mathfunc::min {*}$pins]}] \
+    [expr {1e12 * [tcl::mathfunc::max {*}$pins]}]]
+}
+
+# Return the clock arrival at each tile's pin, in ps
+proc tile_arrivals {corner} {
+  global tile_master
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} {
+      continue
+    }
+    set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+    dict for {clock times} [::clock_arrival::at_vertex $vertex rise] {
+      dict set arrivals [$inst getName] [expr {1e12 * [dict get $times $corner]}]
+    }
+  }
+  return $arrivals
+}
+
+# Put a run of delay cells in front of an input pin
+proc delay_pin {iterm cell name count} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$index]
+    set delayed [odb::dbNet_create $block ${name}_${index}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net $delayed
+  }
+  $iterm connect $net
+}
+
+# Delay the trunk until the latest tile's registers clock with the shared logic's
+# The tile's Liberty view leaves out its own tree, so cts_tile_latency stands
+# for it. Earlier tiles then get delay cells of their own in front of the pin.
+proc balance_trunk {} {
+  global cts_corners cts_tile_latency cts_delay_step cts_delay_limit cts_delay_cell trunk_buffer
+  set corner [lindex $cts_corners 0]
+  repair_clock_nets
+  estimate_parasitics -placement
+  set delays 0
+  while {1} {
+    lassign [mean_latencies $corner] pin register first last
+    set early [expr {$register - $cts_tile_latency - $last}]
+    puts [format "cts: tile pins %.1f ps (%.1f to %.1f), registers %.1f ps, latest tile early by %.1f ps" \
+      $pin $first $last $register $early]
+    if {$early < $cts_delay_step / 2.0 || $delays >= $cts_delay_limit} {
+      break
+    }
+    lassign [[$trunk_buffer findITerm Y] getAvgXY] found x y
+    buffer_behind [$trunk_buffer findITerm Y] $cts_delay_cell clock_trunk_delay_$delays $x $y
+    incr delays
+    estimate_parasitics -placement
+  }
+  puts "cts: $delays delay cells on the trunk"
+
+  # Delay cells in front of a pin take more than the step, so each round
+  # closes about two thirds of the gap to the latest tile.
+  set block [ord::get_db_block]
+  set latest [tcl::mathfunc::max {*}[dict values [tile_arrivals $corner]]]
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals [tile_arrivals $corner]
+    set added 0
+    dict for {name arrival} $arrivals {
+      set count [expr {max(0, int(floor(($latest - $arrival) / (1.5 * $cts_delay_step))))}]
+      puts [format "cts: %s clock pin at %.1f ps, %d delay cells" $name $arrival $count]
+      if {$count > 0} {
+        delay_pin [[$block findInst $name] findITerm clk] $cts_delay_cell clock_tile_delay_${name}_$round $count
+        incr added $count
+      }
+    }
+    if {!$added} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  lassign [mean_latencies $corner] pin register first last
+  puts [format "cts: tile pins %.1f ps (%.1f to %.1f), registers %.1f ps" $pin $first $last $register]
+}

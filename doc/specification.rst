@@ -631,8 +631,16 @@ open while the tile clock is low, which holds the old bit until the next
 column's phase rises 10 ns later. Cluster chain *j* (row *r* = *j* div 8,
 tile chain *t* = *j* mod 8) runs from ``scan_in[j]`` through a segment of
 shared-logic registers on ``shift_phase0``, then through tile chain *t* of
-tiles (*r*, 0) to (*r*, 3), to ``scan_out[j]``. All 16 chains are within 5%
-of each other in length, and hold must be clean in shift at both corners.
+tiles (*r*, 0) to (*r*, 3), and ends on an output register beside
+``scan_out[j]`` on ``shift_phase0``. The output register takes the bit that
+tile (*r*, 3)'s lockup latch passes at the falling edge, so the hop across the
+die has half a cycle and the port is driven from a register in every mode.
+Where a shared segment passes between ``clk`` and ``clk_ctrl`` registers,
+and where a segment ends on a ``clk_ctrl`` register ahead of the tiles, a
+``DLLx1`` lockup latch on the first clock holds the bit for half a cycle,
+because the two trees are not balanced to each other. All 16 chains are
+within 5% of each other in length, and hold must be clean in shift at both
+corners.
 
 SDFHx1 has only an inverted output, so every register inverts the bit that
 it passes on. The chain and phase map, written beside each final database

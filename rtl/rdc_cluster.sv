@@ -237,6 +237,7 @@ module rdc_cluster
   logic shift_phase3;
   logic scan_enable;
   logic shared_clock;
+  logic [15:0] row_scan_out;
   logic divided_clock;
   logic control_clock;
   logic divider_load;
@@ -1033,7 +1034,7 @@ module rdc_cluster
     .west_up_in(east_up_out[2]),
     .scan_en(scan_enable),
     .scan_in(8'd0),
-    .scan_out()
+    .scan_out(row_scan_out[7:0])
   );
 
   rdc_tile u_tile_1_0 (
@@ -1401,7 +1402,7 @@ module rdc_cluster
     .west_up_in(east_up_out[6]),
     .scan_en(scan_enable),
     .scan_in(8'd0),
-    .scan_out()
+    .scan_out(row_scan_out[15:8])
   );
 
   // Edge links
@@ -1493,7 +1494,12 @@ module rdc_cluster
   assign link_west1_ctl_credit_out = west_ctl_credit_out[4];
   assign link_west1_up_out = west_up_out[4];
 
-  // Scan chains are stitched after placement
-  assign scan_out = 16'd0;
+  // Scan outputs
+  // Each chain's last bit is registered beside its pin, because the row's last
+  // tile passes it through a lockup latch that opens on the falling edge. The
+  // chains are stitched after placement.
+  always_ff @(posedge shared_clock) begin
+    scan_out <= row_scan_out;
+  end
 
 endmodule

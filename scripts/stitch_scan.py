@@ -228,13 +228,55 @@ def keep_synchronizers(segments):
     return moved
 
 
-# Link a run of scan flip-flops, returning the net of the last output
+# Return the net at the root of a register's clock, above its gates and buffers
+def clock_root(inst):
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None or net.getBTerms():
+            return net
+        driver = driver_of(net)
+        if driver is None:
+            return net
+        cell = driver.getInst().getMaster().getName()
+        if cell.startswith("ICG"):
+            net = driver.getInst().findITerm("CLK").getNet()
+        elif re.match(r"(BUF|HB)", cell):
+            net = driver.getInst().findITerm("A").getNet()
+        else:
+            return net
+    fail(f"the clock of {inst.getName()} does not reach a root")
+
+
+# Add a lockup latch on a clock root behind a net, returning its output
+def lockup(net, clock, name, near):
+    latch = odb.dbInst_create(block, master("DLLx1"), name)
+    reconnect(latch.findITerm("D"), net)
+    latch.findITerm("CLK").connect(clock)
+    latched = odb.dbNet_create(block, f"{name}_q")
+    latch.findITerm("Q").connect(latched)
+    place_near(latch, *centre(near))
+    return latched
+
+
+# Link a run of scan flip-flops, returning the net of the last output and its clock root
+# Where the run passes from one clock root to another, a lockup latch on the
+# first root holds the bit for half a cycle, since the two trees need not match.
+latches = []
+
+
 def link(flops, entry, name):
     net = entry
+    root = None
     for inst in flops:
+        own = clock_root(inst)
+        if root is not None and own.getName() != root.getName():
+            net = lockup(net, root, f"scan_lockup_latch_{name}_{len(latches)}", previous)
+            latches.append((previous.getName(), root.getName(), own.getName()))
         reconnect(inst.findITerm("SI"), net)
         net = output_net(inst.findITerm("QN"), f"{name}_{inst.getName()}")
-    return net
+        root = own
+        previous = inst
+    return net, root, previous
 
 
 # Return the Manhattan length of a path through points
@@ -298,7 +340,7 @@ if level == "rdc_tile":
         ordered = serpentine(band, stripe_count(band, odd=True), upward, eastward=True)
 
         # Link the band from the input port to the lockup latch
-        last = link(ordered, input_net(scan_inputs[chain], chain), "scan_link")
+        last, _, _ = link(ordered, input_net(scan_inputs[chain], chain), "scan_link")
         latch = odb.dbInst_create(block, master("DLLx1"), f"scan_lockup_latch_{chain}")
         reconnect(latch.findITerm("D"), last)
         latch.findITerm("CLK").connect(clock_net)
@@ -326,6 +368,26 @@ else:
     tile_chains = len(tile_lengths)
     say(f"tile chain lengths {[tile_lengths[chain] for chain in range(tile_chains)]} from {sys.argv[3]}")
 
+    # Find the register that drives each scan output
+    # It takes the row's last tile chain beside the pin and ends the chain.
+    def exit_register(bterm):
+        net = bterm.getNet()
+        for _ in range(16):
+            driver = driver_of(net)
+            if driver is None:
+                break
+            inst = driver.getInst()
+            if re.match(r"SDF[HL]x", inst.getMaster().getName()):
+                return inst
+            if not re.match(r"(BUF|HB|INV)", inst.getMaster().getName()):
+                break
+            net = inst.findITerm("A").getNet()
+        fail(f"{bterm.getName()} is not driven by a register")
+
+    exits = [exit_register(bterm) for bterm in scan_outputs]
+    exit_names = {inst.getName() for inst in exits}
+    flops = [inst for inst in flops if inst.getName() not in exit_names]
+
     tile_pattern = re.compile(session.setting("tile_name_pattern"))
     tiles = {}
     for inst in block.getInsts():
@@ -337,8 +399,28 @@ else:
     if len(tiles) != tile_rows * columns or chains != tile_rows * tile_chains:
         fail(f"{len(tiles)} tiles for {chains} chains of {tile_chains} tile chains each")
 
+    # Return the driving pin of a net, through buffers
+    def trace_back(net):
+        for _ in range(16):
+            driver = driver_of(net)
+            if driver is None or not is_buffer(driver.getInst()):
+                return (driver.getInst().getName(), driver.getMTerm().getName()) if driver else None
+            net = driver.getInst().findITerm("A").getNet()
+        return None
+
+    def clock_root_of_pin(iterm):
+        net = iterm.getNet()
+        while driver_of(net) is not None and is_buffer(driver_of(net).getInst()):
+            net = driver_of(net).getInst().findITerm("A").getNet()
+        return net
+
+    # The roots on the functional clock: the column multiplexers and the shared one
+    functional_roots = {clock_root_of_pin(tile.findITerm("clk")).getName() for tile in tiles.values()}
+    functional_roots.add(clock_root(exits[0]).getName())
+    say(f"functional clock roots {sorted(functional_roots)}")
+
     # Size the shared segments so that every chain has the same length
-    through_tiles = [columns * tile_lengths[chain % tile_chains] for chain in range(chains)]
+    through_tiles = [columns * tile_lengths[chain % tile_chains] + 1 for chain in range(chains)]
     total = len(flops) + sum(through_tiles)
     sizes = [total // chains - through for through in through_tiles]
     for chain in range(len(flops) - sum(sizes)):
@@ -370,8 +452,15 @@ else:
         row, tile_chain = divmod(chain, tile_chains)
         segment = segments[chain]
         entry_point = pin_centre(scan_inputs[chain])
-        net = link(segment, input_net(scan_inputs[chain], chain), "scan_link")
+        net, root, last = link(segment, input_net(scan_inputs[chain], chain), f"scan_link_{chain}")
         points = [entry_point] + [centre(inst) for inst in segment]
+
+        # Latch the segment's end unless it is on the tiles' functional clock
+        first_tile = tiles[(row, 0)]
+        column_root = clock_root_of_pin(first_tile.findITerm("clk"))
+        if root.getName() not in functional_roots:
+            net = lockup(net, root, f"scan_lockup_latch_{chain}_end", last)
+            latches.append((last.getName(), root.getName(), column_root.getName()))
 
         # Pass through the tiles of the row, west to east
         for column in range(columns):
@@ -380,14 +469,22 @@ else:
             net = output_net(tile.findITerm(f"scan_out[{tile_chain}]"), f"scan_tile_{row}_{column}_out_{tile_chain}")
             points += [iterm_centre(tile.findITerm(f"scan_in[{tile_chain}]")),
                        iterm_centre(tile.findITerm(f"scan_out[{tile_chain}]"))]
-        reconnect(output_pin(scan_outputs[chain], chain), net)
-        points.append(pin_centre(scan_outputs[chain]))
+        # End on the output register, whose data input already takes the last tile's bit
+        final = exits[chain]
+        if trace_back(final.findITerm("D").getNet()) != trace_back(net):
+            fail(f"{final.getName()} does not take tile ({row},{columns - 1}) chain {tile_chain}")
+        reconnect(final.findITerm("SI"), net)
+        points += [centre(final), pin_centre(scan_outputs[chain])]
 
         lengths.append(len(segment) + through_tiles[chain])
         wire.append(path_length(points))
         say(f"chain {chain}: {len(segment)} shared flip-flops on shift_phase0, then tile chain {tile_chain} of "
             f"tiles ({row},0) to ({row},{columns - 1}), {lengths[-1]} in all, "
             f"about {microns(wire[-1]):.0f} um of wire")
+
+for launch, first, second in latches:
+    say(f"lockup latch behind {launch}, from clock root {first} to {second}")
+say(f"{len(latches)} lockup latches where a chain changes clock root")
 
 # Take the constants and their buffers off the old scan nets
 removed = clean_up()

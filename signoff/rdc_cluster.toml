@@ -27,6 +27,11 @@ lef = "build/rdc_tile/views/rdc_tile.lef"
 gds = "build/rdc_tile/final/rdc_tile.gds"
 lib = { slow = "build/rdc_tile/views/rdc_tile_slow.lib", fast = "build/rdc_tile/views/rdc_tile_fast.lib", typical = "build/rdc_tile/views/rdc_tile_typical.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "where a chain passes from clk registers to clk_ctrl registers or back, a lockup latch on the first clock holds the bit for half a cycle, because the two clock trees are not balanced to each other"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -97,13 +97,17 @@ module rdc_bank_port
   end
 
   // Allow one access per SRAM and cycle
+`ifndef SYNTHESIS
+  `RDC_CHECKING(checking, clk, reset, scan_en)
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (!(buffer0_write && buffer0_read));
       assert (!(buffer1_write && buffer1_read));
       assert (!(buffer0_write && readable[0]) && !(buffer0_read && !readable[0]));
       assert (!(buffer1_write && readable[1]) && !(buffer1_read && !readable[1]));
     end
   end
+`endif
 
 endmodule

@@ -5,6 +5,7 @@ module rdc_buffer_control
 (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               write_pass_done,
   input  logic               read_pass_done,
   output logic               write_buffer,
@@ -53,13 +54,17 @@ module rdc_buffer_control
   end
 
   // Check that passes end only in buffers their generator may use
+`ifndef SYNTHESIS
+  `RDC_CHECKING(checking, clk, reset, scan_en)
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (!write_pass_done || write_allowed);
       assert (!read_pass_done || read_allowed);
       assert (write_allowed == !readable[write_buffer]);
       assert (read_allowed == readable[read_buffer]);
     end
   end
+`endif
 
 endmodule

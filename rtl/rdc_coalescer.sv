@@ -440,14 +440,18 @@ module rdc_coalescer
   end
 
   // Pipeline checks
+`ifndef SYNTHESIS
+  `RDC_CHECKING(checking, clk, reset, scan_en)
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert ((joining & ~live) == '0);
       assert ((allocate_match & (allocate_match - 1'b1)) == '0);
       assert (!fill_valid || fill_return != fill_issue);
       assert (!fill_valid || (live[fill_order[fill_return[3:0]]] && !arrived[fill_order[fill_return[3:0]]]));
     end
   end
+`endif
 
   // Issue one single-beat fill for each allocated entry
   assign fill_request = fill_issue != fill_write;

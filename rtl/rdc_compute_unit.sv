@@ -241,11 +241,15 @@ module rdc_compute_unit
   );
 
   // Check the room count
+`ifndef SYNTHESIS
+  `RDC_CHECKING(checking, clk, reset, scan_en)
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (reserved <= COUNT_BITS'(RESULT_QUEUE_DEPTH));
       assert (queued <= reserved);
     end
   end
+`endif
 
 endmodule

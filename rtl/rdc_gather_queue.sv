@@ -167,10 +167,14 @@ module rdc_gather_queue
   end
 
   // Check that no answer arrives without a free slot
+`ifndef SYNTHESIS
+  `RDC_CHECKING(checking, clk, reset, scan_en)
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (!answer_valid || held != COUNT_BITS'(ANSWER_DEPTH));
     end
   end
+`endif
 
 endmodule

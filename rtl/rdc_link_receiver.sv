@@ -9,6 +9,7 @@ module rdc_link_receiver
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             link_up,
   input  logic             valid_in,
   input  logic [WIDTH-1:0] data_in,
@@ -72,11 +73,15 @@ module rdc_link_receiver
   end
 
   // Protocol checks
+`ifndef SYNTHESIS
+  `RDC_CHECKING(checking, clk, reset, scan_en)
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (!pop || head_valid);
       assert (!(link_up && valid_in && full));
     end
   end
+`endif
 
 endmodule

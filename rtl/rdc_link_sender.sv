@@ -7,6 +7,7 @@ module rdc_link_sender
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             link_up,
   input  logic             credit_in,
   output logic             can_send,
@@ -56,11 +57,15 @@ module rdc_link_sender
   end
 
   // Check the protocol
+`ifndef SYNTHESIS
+  `RDC_CHECKING(checking, clk, reset, scan_en)
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (!send || can_send);
       assert (!(link_up && loaded && credit_in && !valid_out && credits[LINK_CREDITS-1]));
     end
   end
+`endif
 
 endmodule

@@ -166,11 +166,15 @@ module rdc_load_channel
   end
 
   // Check that no beat arrives without a reserved slot
+`ifndef SYNTHESIS
+  `RDC_CHECKING(checking, clk, reset, scan_en)
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (!beat_valid || filled != COUNT_BITS'(BUFFER_BEATS));
       assert (occupied <= COUNT_BITS'(BUFFER_BEATS));
     end
   end
+`endif
 
 endmodule

@@ -265,6 +265,7 @@ module rdc_memory_unit
   rdc_buffer_control u_buffer_control (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .write_pass_done(write_pass_done),
     .read_pass_done(read_pass_done),
     .write_buffer(write_buffer),
@@ -537,13 +538,17 @@ module rdc_memory_unit
   end
 
   // Check flow control
+`ifndef SYNTHESIS
+  `RDC_CHECKING(checking, clk, reset, scan_en)
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (!(write_valid && write_fifo_full));
       assert (!(token_in_valid && !token_take && (held_tokens == TOKEN_COUNT_BITS'(TOKEN_FIFO_DEPTH))));
       assert (!(token_pop && token_queue_empty));
       assert (!(write_issue && read_issue && (write_buffer == read_buffer)));
     end
   end
+`endif
 
 endmodule

@@ -116,3 +116,23 @@ package rdc_pkg;
   localparam int REG_CHANNEL_SPAN = 'h20;
 
 endpackage
+
+// Assertion guard
+// A module judges its assertions only after it has seen its own reset. A shift
+// loads arbitrary state, so scan_en clears the flag as soon as it rises, and
+// the assertions wait for the next reset. The clear does not wait for the
+// module's own clock, because another column may shift while this one has no
+// edge. The flag is simulation state cleared at time zero, so a random
+// register start cannot set it. Expand the macro only in code that synthesis
+// skips.
+`define RDC_CHECKING(checking, clk, reset, scan_en) \
+  bit checking``_armed = 1'b0; \
+  logic checking; \
+  always_ff @(posedge clk or posedge scan_en) begin \
+    if (scan_en) begin \
+      checking``_armed <= 1'b0; \
+    end else if (reset) begin \
+      checking``_armed <= 1'b1; \
+    end \
+  end \
+  assign checking = checking``_armed && !reset;

@@ -95,12 +95,16 @@ module rdc_read_queue
   end
 
   // Check flow control
+`ifndef SYNTHESIS
+  `RDC_CHECKING(checking, clk, reset, scan_en)
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (!(store && !take && (stored == COUNT_BITS'(STORAGE_DEPTH))));
       assert (!pop || head_valid);
       assert (held || stored_empty);
     end
   end
+`endif
 
 endmodule

@@ -90,12 +90,16 @@ module rdc_result_queue
   end
 
   // Check flow control
+`ifndef SYNTHESIS
+  `RDC_CHECKING(checking, clk, reset, scan_en)
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       assert (!push || removed || (count != COUNT_BITS'(DEPTH)));
       assert (!vector_pop || vector_valid);
       assert (!scalar_pop || scalar_valid);
     end
   end
+`endif
 
 endmodule

@@ -105,6 +105,7 @@ module rdc_stream_port
   ) u_vec_receiver (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .link_up(link_up),
     .valid_in(vec_valid_in),
     .data_in(vec_data_in),
@@ -119,6 +120,7 @@ module rdc_stream_port
   ) u_sca_receiver (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .link_up(link_up),
     .valid_in(sca_valid_in),
     .data_in(sca_data_in),
@@ -142,6 +144,7 @@ module rdc_stream_port
   ) u_vec_sender (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .link_up(link_up),
     .credit_in(vec_credit_in),
     .can_send(vec_can_send),
@@ -156,6 +159,7 @@ module rdc_stream_port
   ) u_sca_sender (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .link_up(link_up),
     .credit_in(sca_credit_in),
     .can_send(sca_can_send),

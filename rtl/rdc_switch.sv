@@ -8,6 +8,7 @@ module rdc_switch
 ) (
   input  logic                                clk,
   input  logic                                reset,
+  input  logic                                scan_en,
   input  logic                                run,
 
   // Routes
@@ -104,6 +105,7 @@ module rdc_switch
     ) u_vec_receiver (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .link_up(link_up[port]),
       .valid_in(vec_valid_in[port]),
       .data_in(vec_data_in[port]),
@@ -118,6 +120,7 @@ module rdc_switch
     ) u_vec_sender (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .link_up(link_up[port]),
       .credit_in(vec_credit_in[port]),
       .can_send(can_send[VECTOR][port]),
@@ -133,6 +136,7 @@ module rdc_switch
     ) u_sca_receiver (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .link_up(link_up[port]),
       .valid_in(sca_valid_in[port]),
       .data_in(sca_data_in[port]),
@@ -149,6 +153,7 @@ module rdc_switch
     ) u_sca_sender (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .link_up(link_up[port]),
       .credit_in(sca_credit_in[port]),
       .can_send(can_send[SCALAR][port]),
@@ -164,6 +169,7 @@ module rdc_switch
     ) u_ctl_receiver (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .link_up(link_up[port]),
       .valid_in(ctl_valid_in[port]),
       .data_in(ctl_token_in[port]),
@@ -180,6 +186,7 @@ module rdc_switch
     ) u_ctl_sender (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .link_up(link_up[port]),
       .credit_in(ctl_credit_in[port]),
       .can_send(can_send[CONTROL][port]),
@@ -210,6 +217,7 @@ module rdc_switch
   ) u_local_vec_sender (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .link_up(1'b1),
     .credit_in(local_vec_credit_in),
     .can_send(can_send[VECTOR][PORT_LOCAL]),
@@ -224,6 +232,7 @@ module rdc_switch
   ) u_local_sca_sender (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .link_up(1'b1),
     .credit_in(local_sca_credit_in),
     .can_send(can_send[SCALAR][PORT_LOCAL]),
@@ -238,6 +247,7 @@ module rdc_switch
   ) u_local_ctl_sender (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .link_up(1'b1),
     .credit_in(local_ctl_credit_in),
     .can_send(can_send[CONTROL][PORT_LOCAL]),

@@ -298,6 +298,7 @@ module rdc_tile
   rdc_switch u_switch (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .run(run),
     .vector_route(vector_route[14:0]),
     .scalar_route(scalar_route[14:0]),

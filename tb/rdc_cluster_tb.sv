@@ -151,6 +151,7 @@ module rdc_cluster_tb;
   logic                peer_ctl_credit [LINKS];
   logic                peer_up [LINKS];
   logic [LINKS-1:0]    peer_reset = '1;
+  bit                  link_checks = 1;
 
   // Flits to and from the peer models, exchanged between clk edges
   logic [2:0]          peer_send_ready [LINKS];
@@ -601,10 +602,28 @@ module rdc_cluster_tb;
     .rready(m_axi_rready)
   );
 
+  // Pause the link checks from test mode to the end of the next core reset, because shifting may load any value
+  bit link_reset_seen = 0;
+
+  always @(posedge clk) begin
+    if (test_mode) begin
+      if (link_checks) note("link checks paused until the next core reset");
+      link_checks = 0;
+      link_reset_seen = 0;
+    end else if (!link_checks && !rst_n) begin
+      link_reset_seen = 1;
+    end else if (link_reset_seen && rst_n) begin
+      link_checks = 1;
+      link_reset_seen = 0;
+      note("link checks resumed");
+    end
+  end
+
   for (genvar p = 0; p < LINKS; p++) begin : links
     rdc_link_peer peer (
       .clk(clk),
       .reset(peer_reset[p]),
+      .checking(link_checks && !test_mode),
       .link_number(p),
       .vec_valid_in(cluster_vec_valid[p]),
       .vec_data_in(cluster_vec_data[p]),

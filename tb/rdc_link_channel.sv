@@ -3,6 +3,7 @@
 module rdc_link_channel (
   input  logic        clk,
   input  logic        link_up,
+  input  logic        checking,
   input  int          link_number,
   input  int          network_number,
 
@@ -47,9 +48,12 @@ module rdc_link_channel (
   assign #100ps data_out = data_q;
   assign #100ps credit_out = credit_q;
 
+  // Count no error while the bench has paused the link checks
   function automatic void fail(input string message);
-    error_count++;
-    $display("ERROR link %0d network %0d cycle %0d: %s", link_number, network_number, cycle, message);
+    if (checking) begin
+      error_count++;
+      $display("ERROR link %0d network %0d cycle %0d: %s", link_number, network_number, cycle, message);
+    end
   endfunction
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module rdc_link_peer
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                checking,
   input  int                  link_number,
 
   input  logic                vec_valid_in,
@@ -79,6 +80,7 @@ module rdc_link_peer
   rdc_link_channel vector (
     .clk(clk),
     .link_up(link_up),
+    .checking(checking),
     .link_number(link_number),
     .network_number(0),
     .valid_in(vec_valid_in),
@@ -102,6 +104,7 @@ module rdc_link_peer
   rdc_link_channel scalar (
     .clk(clk),
     .link_up(link_up),
+    .checking(checking),
     .link_number(link_number),
     .network_number(1),
     .valid_in(sca_valid_in),
@@ -125,6 +128,7 @@ module rdc_link_peer
   rdc_link_channel control (
     .clk(clk),
     .link_up(link_up),
+    .checking(checking),
     .link_number(link_number),
     .network_number(2),
     .valid_in(ctl_valid_in),

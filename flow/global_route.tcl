@@ -26,13 +26,15 @@ report_worst_slack -min -digits 1
 # runs once more, and the global route follows the changed nets. Slew and
 # capacitance keep a margin, because extraction reads them above the
 # global route's estimate.
-global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-repair_timing -setup -setup_margin $route_setup_margin -max_iterations 400
-repair_timing -hold -hold_margin $route_hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+if {$route_repair} {
+  global_route -start_incremental
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+  repair_timing -setup -setup_margin $route_setup_margin -max_iterations 400
+  repair_timing -hold -hold_margin $route_hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 write_db $out_dir/5_1_global.odb

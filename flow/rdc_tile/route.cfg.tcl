@@ -8,6 +8,9 @@ set route_setup_margin 5
 set route_hold_margin 10
 set route_iterations 64
 
+# Repair once more on the global route's estimate
+set route_repair 1
+
 # Fill
 # The filler placer needs fill cells of every threshold-voltage flavour in use.
 set fill_cells {}

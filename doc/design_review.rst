@@ -245,23 +245,29 @@ Found in the project
        the south edge within the 500 ps output budget. The cluster's first
        clock tree reads -1,040 ps there.
      - moderate
-     - None yet. A register for each ``scan_out`` near its pin, last in its
-       chain, is the planned fix.
-     - cluster clock tree, run 15 of ``runs/runs.rst`` (open)
+     - Each chain ends on a register on the shared clock beside its
+       ``scan_out`` pin, which takes the latch's bit with half a cycle for
+       the hop across the die.
+     - cluster clock tree and routing (``runs/cluster_back_end.rst``)
    * - 25
      - The stitched chains pass between ``clk`` and ``clk_ctrl`` registers.
        The scan inputs' hold checks do not depend on SE, and the first
        cluster tree put ``clk_ctrl`` about 600 ps after ``clk``, so hold
        repair added 11,855 buffers and still missed by 584 ps.
      - serious
-     - None yet. Lockup latches where a chain changes clock, and the divider
-       moved near the root of the ``clk`` tree, are the planned fix.
-     - cluster clock tree, run 15 of ``runs/runs.rst`` (open)
+     - The stitcher puts a ``DLLx1`` lockup latch on the first clock where
+       a chain changes between the two, and behind a shared segment that
+       ends on ``clk_ctrl``. The divider is clocked from the root of the
+       shared logic's tree.
+     - cluster clock tree and routing (``runs/cluster_back_end.rst``)
    * - 26
      - The tree builder balances the tile clock pins to the strip's
        registers, so the tiles' registers clock about 260 ps after the
        strip's and the pins see 565 to 783 ps against the 270 ps share.
      - serious
-     - None yet. A trunk of its own for the column clocks, built before the
-       strip's tree, is the planned fix.
-     - cluster clock tree, run 15 of ``runs/runs.rst`` (open)
+     - The column multiplexers take ``clk`` from a trunk of their own, each
+       driving its two tiles through a buffer, and delay cells on the trunk
+       and in front of each tile pin bring the tile registers to the shared
+       logic's mean. The 270 ps share is still missed, because the shared
+       logic's own tree takes about 540 ps to its registers.
+     - cluster clock tree and routing (``runs/cluster_back_end.rst``)

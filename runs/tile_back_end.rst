@@ -107,6 +107,78 @@ stage on the routed database.
      - -13.4
      - SS and FF, one session
 
+Second pass
+-----------
+
+The tile was built again from its clock tree with the flow of commit
+``244f19c`` (``make final-tile views-tile``), after the first full sign-off
+run had found 20 clock pins at 93.8 ps of slew at TT and 33 scan-enable
+pins over the fast corner's slew limit. The clock pins were not behind
+clock gates, as first thought, but on the register leaf ``clknet_leaf_95``,
+where two SRAM clock pins had been hung beside 20 registers. Each SRAM now
+gets a leaf buffer of its own, of the same cell and fed from the same net as
+its nearest register's leaf buffer, and the repair at global route keeps a
+15% slew and capacitance margin.
+
+.. code-block:: text
+
+   cts: u_memory.u_bank1_buffer0.u_macro clocked from its own buffer beside clkbuf_leaf_95_clk_regs, 2.1 um away
+   [INFO RSZ-0032] Inserted 1290 hold buffers.
+   worst slack max 2.7
+   worst slack min 13.5
+   [INFO DRT-0199]   Number of violations = 0.
+   check_clock_tree: PASS insertion SS 247.2, TT 182.3, FF 145.9 ps, at most 280, from extracted wires from build/rdc_tile/final/rdc_tile.spef
+
+The full ``signoff run signoff/rdc_tile.toml -j 4 --record`` on this tile
+passed 23 checks. The clock-slew and electrical items passed and only
+failed because their rows were still in ``signoff/pending``, which have
+since been removed. One setup endpoint misses:
+
+.. code-block:: text
+
+   FAIL  slack        53 of 54 items passed, 446 s
+           fail setup/func/SS: -0.00154 ns (at least 0), north_vec_data_in[26] to south_vec_data_out[26]$_DFFE_PP_/D; 1 of 8032 endpoints miss, by 0.00154 ns in all
+   SIGNOFF FAIL rdc_tile (not signed off): 23 passed; failed: slack, clocks, electrical; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The miss is an input link path behind two hold buffers, which the repair at
+global route left at -2.7 ps. It is listed in ``signoff/pending``. A Vt swap
+on the routed database would mend it without new wiring, but it would also
+change the tile's views, which the cluster's placement and tree of this
+session already read, so it was not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass (``588c4f0``)
+     - second pass (``244f19c``)
+   * - insertion at SS, own check
+     - 280.6 ps
+     - 247.2 ps
+   * - clock slew at TT
+     - 93.8 ps at 20 pins
+     - within 60 ps
+   * - hold buffers after the tree
+     - 1,385
+     - 1,290
+   * - setup at global route, after repair
+     - -4.1 ps
+     - -2.7 ps
+   * - sign-off setup, func, SS
+     - +7.3 ps
+     - -1.5 ps
+   * - sign-off hold
+     - +0.9 ps
+     - +7.6 ps
+   * - router violations
+     - 0
+     - 0
+
+The register mean latency at SS is 214.9 ps (earliest 176.4, latest
+239.9), read with sign-off's own averaging on the extracted tile. The
+cluster's tree takes it as the delay from a tile's clock pin to its
+registers.
+
 What was not checked
 --------------------
 

@@ -35,6 +35,39 @@ if {$place_timing_driven} {
   lappend modes -timing_driven -timing_driven_net_reweight_overflow $place_reweight_overflow
 }
 global_placement {*}$modes -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+
+# Put the named ports' buffers beside their pins
+# Global placement keeps cells out of the soft blockages over the cluster's
+# margins, so it took the edge links' buffers 130 um down into the strip.
+# The detailed placer keeps them in the margins once they are moved there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set limit [expr {$place_port_buffer_distance * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set named 0
+  foreach pattern $place_port_buffer_ports {
+    if {[string match $pattern [$bterm getName]]} {
+      set named 1
+    }
+  }
+  if {!$named || $net eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] inst_x inst_y
+    if {[regexp {^(input|output)\d+$} [$inst getName]] && abs($inst_x - $x) + abs($inst_y - $y) > $limit} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "place: $moved port buffers moved beside their pins"
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 write_db $out_dir/3_1_global.odb

@@ -12,3 +12,7 @@ set cell_padding 1
 # Repair after placement is bounded, since every iteration retimes the whole strip.
 set place_repair_timing 1
 set place_setup_margin 20
+
+# Port buffers kept beside their pins, and how far they may stray (um)
+set place_port_buffer_ports {link_*}
+set place_port_buffer_distance 20

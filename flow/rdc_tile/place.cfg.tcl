@@ -10,3 +10,7 @@ set place_repair_timing 1
 
 # Repair aims 20 ps past zero, since legalization and the clock tree still take some of it.
 set place_setup_margin 20
+
+# Port buffers kept beside their pins, and how far they may stray (um)
+set place_port_buffer_ports {}
+set place_port_buffer_distance 20

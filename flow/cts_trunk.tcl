@@ -99,28 +99,18 @@ proc join_trunk_pins {} {
 
 # Return the mean latency at the tile clock pins and at the registers, in ps
 proc mean_latencies {corner} {
-  global tile_master cts_balance_clock
+  global cts_balance_clock
   set registers {}
   dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $cts_balance_clock] {
     lappend registers [dict get $times $corner]
   }
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $tile_master} {
-      continue
-    }
-    set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
-    dict for {clock times} [::clock_arrival::at_vertex $vertex rise] {
-      lappend pins [dict get $times $corner]
-    }
-  }
+  set pins [dict values [tile_arrivals $corner]]
   if {![llength $pins] || ![llength $registers]} {
     error "no clock arrival at the tile pins or the registers"
   }
-  set mean_pin [expr {1e12 * [tcl::mathop::+ {*}$pins] / [llength $pins]}]
+  set mean_pin [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
   set mean_register [expr {1e12 * [tcl::mathop::+ {*}$registers] / [llength $registers]}]
-  return [list $mean_pin $mean_register [expr {1e12 * [tcl::mathfunc::min {*}$pins]}] \
-    [expr {1e12 * [tcl::mathfunc::max {*}$pins]}]]
+  return [list $mean_pin $mean_register [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
 }
 
 # Return the clock arrival at each tile's pin, in ps

@@ -25,12 +25,12 @@ model:
 sim:
 	bash tb/run_bench.sh
 
-# Sign-off function checks
+# Sign-off function checks, with coverage from RTL freeze on
 bench-tile:
-	$(SIGNOFF) run signoff/rdc_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/bench-tile
+	$(SIGNOFF) run signoff/rdc_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/bench-tile
 
 bench-cluster:
-	$(SIGNOFF) run signoff/rdc_cluster.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/bench-cluster
+	$(SIGNOFF) run signoff/rdc_cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/bench-cluster
 
 # Four-state reset check (Icarus), and the fault it must catch
 xcheck:

@@ -683,3 +683,11 @@ cycles 6.94 (``+memory_latency``). The 5-beat scalar load buffers set that
 limit: each beat drains in 8 cycles, so N beats cover about 8 (N - 1) cycles
 of round trip less the port's own 7 cycles, one of which is the request
 slot beside the arbiter.
+
+RTL freeze
+----------
+
+The RTL is frozen. A later change to it needs a finding in the design review
+and the failing test or report that asks for it. Continuous integration runs
+the bench's line and branch coverage at both levels, beside the bench and the
+mutants, and coverage must stay at 90% of lines and of branches.

@@ -1,8 +1,33 @@
 Cluster back end
 ================
 
-Clock tree
-----------
+The cluster was taken from synthesis through placement, scan stitching and
+its clock tree with ``make final-cluster`` at commit ``411b074`` (the
+scan output registers and the lockup latches at clock changes), on the
+tile views of the tile's second pass. The global route and the later stages
+were run by hand, stage by stage with the flow's own scripts, for the reasons
+given below.
+
+Placement and scan
+------------------
+
+Synthesis gave 27,036 flip-flops in the shared logic, 16 of them the new
+``scan_out`` registers. Placement with timing repair ended at -9.4 ps at SS
+with ideal clocks. The stitcher built the 16 chains and put a lockup latch
+wherever a chain passes between ``clk`` and ``clk_ctrl`` registers:
+
+.. code-block:: text
+
+   stitch_scan: 456 lockup latches where a chain changes clock root
+   stitch_scan: chain lengths 3604 to 3605, spread 0.03%, 60464 um of chain wire in all
+
+The control registers lie scattered among the stream ports' counters, so
+the chains, which follow placement, change clock 456 times. Ordering each
+segment's ``clk_ctrl`` registers together would need two latches a chain at
+most. That was not done.
+
+Tree variants
+-------------
 
 The first cluster tree (run 15 of the run table, recorded with the cluster
 placement) put the tile clock pins at 565 to 783 ps, the ``clk`` registers
@@ -61,3 +86,71 @@ match the latest tile. The plan's 270 ps to a tile pin is missed by up to
 middle of its registers. ``clk_ctrl`` stays within its 700 ps, and the
 latest ``clk`` register is 3 ps over the 600 ps limit. Variant D is the
 flow's tree.
+
+Clock tree of the flow
+----------------------
+
+On the placement of this run the tree came out as follows (``func``, SS,
+placement parasitics):
+
+.. code-block:: text
+
+   cts: tile pins 262.9 ps (194.9 to 331.4), registers 588.0 ps, latest tile early by 41.6 ps
+   cts: 2 delay cells on the trunk
+   cts: tile pins 377.1 ps (360.3 to 397.9), registers 588.0 ps
+   worst slack max -337.3
+   worst slack min -447.0
+   [INFO RSZ-0032] Inserted 8833 hold buffers.
+   worst slack max -89.1
+   worst slack min 1.1
+
+Of the 8,833 hold buffers, 5,456 drive scan inputs, because the chains join
+neighbours from differently gated branches in ``func``. The remaining setup
+misses are the edge link ports, below.
+
+Global route
+------------
+
+The global route had no overflow (7 layers, 1,679,085 um of wire), but read
+-1,536 ps of setup at SS. Every one of the worst paths runs between an edge
+link port and the tile beside it:
+
+.. code-block:: text
+
+   u_tile_0_3/east_sca_data_in[3] (rdc_tile) 1316.1 2852.4 -1536.3 (VIOLATED)
+   link_east0_ctl_token_out[4] (output)   1172.2 2662.3 -1490.1 (VIOLATED)
+        1   87.2   68.5  736.7 1940.9 v link_east0_sca_data_in[3] (in)
+        1   88.6  260.4  321.0 2261.9 v input165/Y (BUFx2_ASAP7_75t_SL)
+
+Global placement keeps cells out of the soft blockages over the margins, so
+it took the edge links' port buffers down into the strip, 130 um below
+their pins, and each port's net now runs there and back. Moving the buffers
+beside their pins before legalizing was tried on this placement: the
+detailed placer moved them about 250 um away again. Why it would not keep
+them in the margins was not found, so the next placement has to be tried
+with the margins' blockages taken off for the port buffers. The repair on the global route was stopped
+after 85 minutes (repair_design 45 minutes, setup repair to -815 ps, hold
+repair not through its first pass), so the cluster was taken to detailed
+routing from a global route without repair (``route_repair 0``).
+
+Detailed routing
+----------------
+
+Detailed routing runs on 14 threads from the global route without repair
+(``flow/detail_route.tcl``, up to 64 iterations). Its first pass took 71
+minutes and left 58,906 violations, most of them on M2 to M4:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 58906.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing      326      0   1473      0   3428      0   2352      0    255      0    102      0     18
+   Short                0      1   6082    275   1605     45   1730     55    188     24    284      9      1
+   eolKeepOut           0      0  14829      0   2605      0   2544      0    212      0     72      0     33
+   Total wire length = 1435643 um.
+
+The tile's first pass left 8,000 and took four passes to reach 20, each of
+the next two about as long as the first. At that rate the cluster's routing
+would end after the time left for this run, so the cluster has no final
+database, GDS or ``signoff`` run yet. Nothing was changed to speed it up
+without knowing where the violations lie.

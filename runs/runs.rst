@@ -171,4 +171,24 @@ the placement report, or of the routing stage where the row says so.
      - not routed
      - 501.768 x 326.43 um
      - ``8fbb654``, ``func``; insertion 740 ps on ``clk``, 1,336 ps on ``clk_ctrl`` (see the cluster placement record)
+   * - 16
+     - tile
+     - GDS, full ``signoff`` run
+     - -1.5 (sign-off, one input endpoint in func at SS)
+     - -0.00154 ns (sign-off)
+     - +7.6 (sign-off)
+     - 0 (global route)
+     - 0 (router); sign-off ``drc`` passes
+     - 113.94 um square, 52.0% without fill
+     - ``244f19c``, SRAM leaf buffers, 15% slew margin at global route; insertion 247.2 ps at SS (see the tile back-end record)
+   * - 17
+     - cluster
+     - clock tree, repair
+     - -89.1
+     - not read
+     - +1.1
+     - not routed
+     - not routed
+     - 501.768 x 326.43 um
+     - ``411b074``, ``func``; trunk to the tile pins (360 to 398 ps), ``clk`` registers 588 ps mean, 456 lockup latches (see the cluster back-end record)
 

@@ -11,6 +11,11 @@ given below.
 Placement and scan
 ------------------
 
+.. image:: rdc_cluster_placed.png
+
+The picture is drawn by ``scripts/layout_image.py`` from this run's placed
+DEF (``build/rdc_cluster/3_place/3_place.def``).
+
 Synthesis gave 27,036 flip-flops in the shared logic, 16 of them the new
 ``scan_out`` registers. Placement with timing repair ended at -9.4 ps at SS
 with ideal clocks. The stitcher built the 16 chains and put a lockup latch

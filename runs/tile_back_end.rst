@@ -110,6 +110,11 @@ stage on the routed database.
 Second pass
 -----------
 
+.. image:: rdc_tile_routed.png
+
+The picture of the routed tile is drawn by ``scripts/layout_image.py`` from
+the final DEF of this pass.
+
 The tile was built again from its clock tree with the flow of commit
 ``244f19c`` (``make final-tile views-tile``), after the first full sign-off
 run had found 20 clock pins at 93.8 ps of slew at TT and 33 scan-enable

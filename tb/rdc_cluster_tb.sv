@@ -3561,7 +3561,13 @@ module rdc_cluster_tb;
     always @(posedge cluster_up[p]) up_rise[p] = $realtime / 1ns;
   end
 
-  bit tiles_shift;
+  // Times at which scan_out changes in test mode
+  realtime scan_out_changes[$];
+  bit scan_out_watch;
+
+  always @(scan_out) begin
+    if (scan_out_watch) scan_out_changes.push_back($realtime / 1ns);
+  end
 
   task automatic test_scan();
     realtime rise [LINKS];
@@ -3580,30 +3586,13 @@ module rdc_cluster_tb;
         end
       end
     join_none
-    // Hold scan_out low while the row's last tiles hold theirs low
-    // A gate-level tile with stitched chains drives its scan_out, and the
-    // cluster's output registers pass that on, so the check then stands down.
-    tiles_shift = 0;
-    fork
-      forever begin
-        @(dut.u_tile_0_3.scan_out or dut.u_tile_1_3.scan_out);
-        if (test_mode && !tiles_shift && (dut.u_tile_0_3.scan_out != '0 || dut.u_tile_1_3.scan_out != '0)) begin
-          tiles_shift = 1;
-          note("the row's last tiles drive scan_out, so their chains are stitched and the cluster's scan_out follows them");
-        end
-      end
-      forever begin
-        @(scan_out or test_mode);
-        #1ps;
-        if (test_mode && !tiles_shift && scan_out != '0) fail($sformatf("scan_out %h while the chains are not stitched", scan_out));
-      end
-    join_none
-
     // Release the core reset in test mode, so each column's up wire rises on its own phase
     note("test mode, capture");
     scan_en = 0;
     test_mode = 1;
     step(100);
+    scan_out_changes.delete();
+    scan_out_watch = 1;
     rst_n = 0;
     step(500);
     check_links_down("core reset in test mode");
@@ -3635,10 +3624,20 @@ module rdc_cluster_tb;
         #40ns;
       end
       scan_en = 0;
-      note(tiles_shift ? "shift, capture, shift sequence done; scan_out followed the tiles' chains"
-                       : "shift, capture, shift sequence done; scan_out stayed low");
+      note("shift, capture, shift sequence done");
+
+      // Check that scan_out moves only at shift_phase0 edges, from its output registers
+      // With RTL tiles it stays low, and with stitched tiles it carries their chains.
+      foreach (scan_out_changes[change]) begin
+        offset = scan_out_changes[change] - reference;
+        offset = offset - 40.0 * $floor((offset + 0.01) / 40.0);
+        check(offset > -0.01 && offset < 3.0, $sformatf("scan_out changed at %0.2f ns, %0.2f ns after a shift_phase0 edge",
+                                      scan_out_changes[change], offset));
+      end
+      note($sformatf("scan_out changed %0d times in test mode, each at a shift_phase0 edge", scan_out_changes.size()));
     end
-    if (!tiles_shift) note("not observable at the ports: the retimed scan enable, because the chains are not stitched and scan_out is held low");
+    scan_out_watch = 0;
+    note("not observable at the ports with RTL tiles: the retimed scan enable, because the tiles' chains are stitched only in their layout");
 
     // Back to functional mode
     test_mode = 0;

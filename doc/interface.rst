@@ -446,7 +446,7 @@ Cluster ports
      - out
      - 16
      - shift phases
-     - scan chain outputs; driven low until the chains are stitched
+     - scan chain outputs, each from a register on the shared clock that takes the row's last tile chain
    * - ``m_axi_*``
      - both
      - see AXI4 master

@@ -154,8 +154,12 @@ minutes and left 58,906 violations, most of them on M2 to M4:
    eolKeepOut           0      0  14829      0   2605      0   2544      0    212      0     72      0     33
    Total wire length = 1435643 um.
 
-The tile's first pass left 8,000 and took four passes to reach 20, each of
-the next two about as long as the first. At that rate the cluster's routing
-would end after the time left for this run, so the cluster has no final
-database, GDS or ``signoff`` run yet. Nothing was changed to speed it up
-without knowing where the violations lie.
+The second pass had reached 60% with 27,119 violations after another 66
+minutes, sharing the machine with the bench runs, when it was stopped. The
+tile's first pass left 8,000 violations and took four passes to reach 20,
+the second of them longer than the first, so the cluster's routing would
+have ended after the time left for this run. The cluster therefore has no
+final database, GDS or ``signoff`` run yet. Nothing was changed to speed it
+up, since the router writes where its violations lie only at the end; the
+next run starts from the placement with the port-buffer fix, whose port
+nets no longer cross the strip.

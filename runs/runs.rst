@@ -191,4 +191,14 @@ the placement report, or of the routing stage where the row says so.
      - not routed
      - 501.768 x 326.43 um
      - ``411b074``, ``func``; trunk to the tile pins (360 to 398 ps), ``clk`` registers 588 ps mean, 456 lockup latches (see the cluster back-end record)
+   * - 18
+     - cluster
+     - detailed routing, stopped in the second pass
+     - -1,536.3 (global route, no repair)
+     - not read
+     - -249.0 (global route, flow mode)
+     - 0 (global route)
+     - 58,906 after the first pass, 27,119 at 60% of the second
+     - 501.768 x 326.43 um
+     - ``411b074`` and ``8cd8b66``; edge link port buffers 130 um from their pins (see the cluster back-end record)
 

@@ -13,8 +13,8 @@ BF16 compute unit with FP32 accumulation and a memory unit of eight
 
 The design is not signed off. The tile has been routed to GDS twice and
 judged by full `signoff` runs. The cluster has been placed, stitched, given
-its clock tree and routed globally; its detailed routing was still running
-when this revision was written, so it has no GDS and no `signoff` run yet.
+its clock tree and routed globally; its detailed routing was stopped in its
+second pass, so it has no GDS and no `signoff` run yet.
 The RTL is frozen. The table gives the targets of the
 specification against what has been measured, each with the run that
 measured it.
@@ -89,7 +89,7 @@ line and branch coverage at both levels beside the bench and the mutants.
 
 - The cluster has no final database, GDS or `signoff` run: its detailed
   routing left 58,906 violations after the first of its passes (71 minutes
-  on 14 threads) and had not finished when this revision was written.
+  on 14 threads) and was stopped in the second, at 27,119.
 - The cluster's edge link ports miss by up to 1.5 ns at global route,
   because placement put their buffers in the strip, 130 um from the pins.
   Placement now moves them beside their pins (tried on the placed cluster,

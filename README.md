@@ -102,10 +102,14 @@ line and branch coverage at both levels beside the bench and the mutants.
 - The tile misses setup by 1.5 ps at one input endpoint, listed in
   `signoff/pending`; a Vt swap on the routed tile would mend it, but would
   change the views that the cluster reads.
-- The build in this checkout is older than the RTL: the last RTL changes
-  (simulation-only assertion guards and new unused `scan_en` ports) re-map
-  the synthesized netlists, so `make` rebuilds both levels from synthesis.
-  sign-off's `rtl` check proves the routed tile equal to the current RTL.
+- The routed tile and the cluster run in the run records come from the RTL
+  before its last change (simulation-only assertion guards and unused
+  `scan_en` ports), which re-maps the synthesized netlists, so `make`
+  rebuilds both levels from synthesis. sign-off's `rtl` check proved the
+  routed tile equal to the current RTL.
+- The cluster's own checks that need its final netlist (insertion to the
+  tile pins, flat timing across the hierarchy, shift IR drop and the shift
+  simulation) have not been run on a routed cluster.
 - The shared logic is 84,851 logic cells against the 48,000 that the locked
   size allows, because of the storage the specification requires.
 - Four cluster mutants survive (13, 24, 26, 93), each analysed in `runs/bench_and_mutants.rst`.

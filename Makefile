@@ -61,15 +61,21 @@ include flow/flow.mk
 .PHONY: signoff signoff-tile signoff-cluster checks-tile checks-cluster checks-flat checks-bad
 TILE_FINAL := $(BUILD)/rdc_tile/final
 CLUSTER_FINAL := $(BUILD)/rdc_cluster/final
+# The tile's sign-off and own checks run beside the cluster's back end, which
+# needs only the tile's views. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
-	@status=0; for target in signoff-tile checks-tile signoff-cluster checks-cluster checks-flat checks-bad; do \
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-tile checks-tile $(CLUSTER_FINAL)/rdc_cluster.gds || status=1; \
+	for target in signoff-cluster checks-cluster checks-flat checks-bad; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 signoff-tile: $(TILE_FINAL)/rdc_tile.gds $(BUILD)/rdc_tile/views/rdc_tile.lef
-	$(SIGNOFF) run signoff/rdc_tile.toml -j 4
+	$(SIGNOFF) run signoff/rdc_tile.toml -j 4 $(SIGNOFF_FLAGS)
 
 signoff-cluster: $(CLUSTER_FINAL)/rdc_cluster.gds
-	$(SIGNOFF) run signoff/rdc_cluster.toml -j 4
+	$(SIGNOFF) run signoff/rdc_cluster.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Own checks of each level, for what signoff does not measure
 checks-tile: $(TILE_FINAL)/rdc_tile.gds

@@ -16,6 +16,11 @@ set_dont_use $dont_use_cells
 # Route globally
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+if {[info exists route_layer_adjustments]} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -verbose -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -1,5 +1,6 @@
 include = "signoff/rdc_cluster.limits.toml"
 design = "designs/rdc_cluster.json"
+patience = 3
 
 [files]
 synth = "build/rdc_cluster/1_synth/rdc_cluster.v"

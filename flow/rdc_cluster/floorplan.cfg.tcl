@@ -7,7 +7,10 @@
 set tile_channel 10.0
 set edge_margin 8.0
 set strip_height 20.0
-set strip_utilization 45
+# The strip carries the wires of the AXI4 data path and of every tile bus,
+# about three times the tile's wire length per um2. At 45% its detailed route
+# left 58,906 violations after the first pass, mostly M2 to M4.
+set strip_utilization 36
 set strip_growth 0.10
 set scan_flop_growth 0.0729
 set core_margin 1.08

@@ -6,7 +6,8 @@ set place_threads 8
 # placer rebuffers the whole strip on one thread, which took over three
 # minutes for each tenth of its 78,867 pins, so the timing is left to repair.
 set place_timing_driven 0
-set place_density 0.60
+# Close to the strip's utilization, so that cells spread over all of it
+set place_density 0.50
 set cell_padding 1
 
 # Repair after placement is bounded, since every iteration retimes the whole strip.

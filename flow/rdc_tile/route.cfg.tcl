@@ -1,10 +1,12 @@
 # Tile routing settings
 
-set route_threads 8
+set route_threads 12
 set route_corners {SS FF}
 set route_layer_adjustment 0.25
 set route_slew_margin 15
-set route_setup_margin 5
+# The routed tile read 6.5 ps less setup slack than the global route at one
+# input, so repair on the global route aims 15 ps past zero.
+set route_setup_margin 15
 set route_hold_margin 10
 set route_iterations 64
 

@@ -195,6 +195,10 @@ $(TILE)/views/rdc_tile.lef: $(TILE)/views/stamp
 	$(call flow_step,rdc_tile,env CORNER=TT $(OPENROAD) -no_init -exit flow/views.tcl,$(@D)/views_TT.log)
 	$(call flow_step,rdc_tile,env CORNER=FF $(OPENROAD) -no_init -exit flow/views.tcl,$(@D)/views_FF.log)
 
+# Files that a step writes beside its target
+$(timing_views_rdc_cluster): $(TILE)/views/rdc_tile.lef ;
+$(TILE)/3_scan/scan_map.csv: $(TILE)/3_scan/3_scan.odb ;
+
 # Cluster synthesis, with the tile as a black box
 $(CLUSTER)/1_synth/stamp: $(call design_files,rdc_cluster) flow/synth.tcl $(call settings,rdc_cluster,synth) $(FLOW_COMMON) flow-force
 	$(write_stamp)

@@ -135,7 +135,7 @@ check-floorplan-bad: $(TILE)/3_place/3_place.odb
 	done < tests/cases/floorplan_bad.expected
 	@echo "check-floorplan-bad: PASS, the check failed on the bad floorplan as expected"
 
-# Back end of a level: scan chains, clock tree, routing, final views and GDS
+# Back end of a level: scan chains, clock tree, routing, Vt swap, final views and GDS
 # $(1) level, $(2) its build folder, $(3) the tile's scan map for the
 # cluster's chains, $(4) macro LEFs and $(5) macro GDS for the stream
 define back_end
@@ -168,12 +168,13 @@ $(2)/5_route/detail.stamp: $(2)/5_route/5_1_global.odb $$(call settings,$(1),rou
 $(2)/5_route/5_route.odb: $(2)/5_route/detail.stamp
 	$$(call flow_step,$(1),$$(OPENROAD) -no_init -exit flow/detail_route.tcl,$$(@D)/5_2_detail.log)
 
-$(2)/final/stamp: $(2)/5_route/5_route.odb constraints/$(1).sdc $$(call settings,$(1),route) flow/final.tcl \
-  $$(timing_views_$(1)) $$(FLOW_COMMON) flow-force
+$(2)/final/stamp: $(2)/5_route/5_route.odb constraints/$(1).sdc $$(call settings,$(1),route eco) flow/final.tcl \
+  flow/eco.tcl $$(timing_views_$(1)) $$(FLOW_COMMON) flow-force
 	$$(write_stamp)
 
 $(2)/final/$(1).odb: $(2)/final/stamp
 	$$(call flow_step,$(1),$$(OPENROAD) -no_init -exit flow/final.tcl,$$(@D)/6_1_final.log)
+	$$(call flow_step,$(1),$$(OPENROAD) -no_init -exit flow/eco.tcl,$$(@D)/6_2_eco.log)
 	$$(call flow_step,$(1),$$(OPENROAD) -python -exit scripts/scan_map.py $$@ $$(@D)/$(1).scan_map.csv $(3),$$(@D)/6_3_map.log)
 
 $(2)/final/$(1).gds: $(2)/final/$(1).odb $(5)

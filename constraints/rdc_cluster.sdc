@@ -59,6 +59,17 @@ if {$mode eq "func"} {
   set_false_path -setup -from [get_ports test_mode]
 }
 
+# Scan enable by mode
+# The scan flip-flops take scan_en as sampled on test_clk, which holds in each
+# test mode as the port does: 1 in shift and 0 in capture. The case is set on
+# the sampling register's inverted output, since a case on the port does not
+# pass a register.
+if {$mode eq "shift"} {
+  set_case_analysis 0 [get_pins {u_test_controller.scan_en_sampled*/QN}]
+} elseif {$mode eq "capture"} {
+  set_case_analysis 1 [get_pins {u_test_controller.scan_en_sampled*/QN}]
+}
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -107,8 +118,11 @@ if {$functional} {
   # The resets enter two-register synchronizers, whose first stage meets this budget with margin.
   budget_ports $core 500 {rst_n lite_rst_n test_mode scan_en scan_in* scan_out*}
 } else {
-  # Every port but the clocks, at 30 percent of the shift period
-  # clk is idle in the test modes, since the multiplexers select the shift phases.
+  # Every port but the clocks, at 30 percent of a test_clk period
+  # clk is idle in the test modes, since the multiplexers select the shift
+  # phases. The budget is taken from the 10 ns between adjacent phases, not
+  # from the phase period, because a port that meets tiles on every phase
+  # is launched or captured one phase after shift_phase0.
   set shift [at_mean_arrival shift_phase0]
-  budget_ports $shift 12000 {m_axi_* link_* s_axil_* rst_n lite_rst_n test_mode scan_en scan_in* scan_out*}
+  budget_ports $shift 3000 {m_axi_* link_* s_axil_* rst_n lite_rst_n test_mode scan_en scan_in* scan_out*}
 }

@@ -271,3 +271,18 @@ Found in the project
        logic's mean. The 270 ps share is still missed, because the shared
        logic's own tree takes about 540 ps to its registers.
      - cluster clock tree and routing (``runs/cluster_back_end.rst``)
+   * - 27
+     - In the test modes the control clock's multiplexer takes
+       ``shift_phase0`` directly, while in the functional mode its clock
+       passes the divider at the root of the shared tree. On the clock tree
+       of ``411b074`` the 2,720 control registers then clocked 194 ps
+       (mean, SS) before the shared logic's in shift and capture, and
+       capture mode had 3,002 hold misses at SS, down to -241 ps.
+     - serious
+     - After the tree, delay cells in front of the multiplexer's test input
+       bring the control registers to the others' mean in the test modes
+       (7 cells, 3 ps left, on that tree). Hold is then repaired in shift
+       and capture at SS and FF, and in the functional mode at FF, each in
+       a session of its own.
+     - cluster clock tree (``runs/cluster_back_end.rst``), ``signoff``
+       hold in shift and capture

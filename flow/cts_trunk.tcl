@@ -195,3 +195,84 @@ proc balance_trunk {} {
   lassign [mean_latencies $corner] pin register first last
   puts [format "cts: tile pins %.1f ps (%.1f to %.1f), registers %.1f ps" $pin $first $last $register]
 }
+
+# Return the instances that a clock net reaches through its buffers and gates
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output ""
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+          set output [$candidate getNet]
+        }
+      }
+      if {$output ne "" && [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        lappend nets $output
+      } else {
+        dict set sinks [$inst getName] 1
+      }
+    }
+  }
+  return $sinks
+}
+
+# Return how much earlier the control clock's registers clock than the others on a clock, in ps
+proc control_gap {clock corner control} {
+  set shared {}
+  set controlled {}
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    if {[dict exists $control [get_full_name [$pin instance]]]} {
+      lappend controlled [dict get $times $corner]
+    } else {
+      lappend shared [dict get $times $corner]
+    }
+  }
+  if {![llength $shared] || ![llength $controlled]} {
+    error "no registers on $clock on one side of the control clock"
+  }
+  set mean_shared [expr {[tcl::mathop::+ {*}$shared] / [llength $shared]}]
+  set mean_controlled [expr {[tcl::mathop::+ {*}$controlled] / [llength $controlled]}]
+  return [expr {1e12 * ($mean_shared - $mean_controlled)}]
+}
+
+# Delay the control clock's test input until its registers clock with the others
+# In the test modes the control multiplexer takes the shift phase directly,
+# while in the functional mode its clock passes the divider, which starts at
+# the root of the shared tree. The first delay cell measures the step.
+proc balance_test_control {corner} {
+  global cts_test_control cts_test_clock cts_delay_cell cts_delay_limit
+  lassign $cts_test_control name pin
+  set inst [[ord::get_db_block] findInst $name]
+  set control [clock_sinks [[$inst findITerm Y] getNet]]
+  set gap [control_gap $cts_test_clock $corner $control]
+  puts [format "hold: %d control clock registers clock %.1f ps before the others on %s" \
+    [dict size $control] $gap $cts_test_clock]
+  set total 0
+  set step 0
+  for {set round 0} {$round < 4} {incr round} {
+    if {$round == 0} {
+      set count 1
+    } else {
+      set count [expr {min(int(round($gap / $step)), 2 * $cts_delay_limit - $total)}]
+    }
+    if {$count <= 0} {
+      break
+    }
+    delay_pin [$inst findITerm $pin] $cts_delay_cell clock_test_control_delay_$round $count
+    incr total $count
+    estimate_parasitics -placement
+    set left [control_gap $cts_test_clock $corner $control]
+    if {$round == 0} {
+      set step [expr {max(1.0, $gap - $left)}]
+    }
+    set gap $left
+    puts [format "hold: %d delay cells in front of %s/%s, control registers early by %.1f ps" $total $name $pin $gap]
+  }
+}

@@ -14,7 +14,10 @@ FLOW_COMMON := flow/common.tcl
 settings = flow/$(1).cfg.tcl $(foreach stage,$(2),flow/$(1)/$(stage).cfg.tcl)
 
 # Clock tree scripts beside flow/cts.tcl
-cts_scripts_rdc_cluster := flow/cts_trunk.tcl
+cts_scripts_rdc_cluster := flow/cts_trunk.tcl flow/hold.tcl
+
+# Hold repair sessions after the tree, each one mode at one corner
+hold_sessions = $(shell sed -n 's/^set cts_hold_sessions {\(.*\)}/\1/p' flow/$(1)/cts.cfg.tcl)
 
 # Timing views of the macros that a level's timing stages read
 timing_views_rdc_tile :=
@@ -153,6 +156,13 @@ $(2)/4_cts/stamp: $(2)/$$(shell sed -n 's/^set cts_source //p' flow/$(1)/cts.cfg
 
 $(2)/4_cts/4_cts.odb: $(2)/4_cts/stamp
 	$$(call flow_step,$(1),$$(OPENROAD) -no_init -exit flow/cts.tcl,$$(@D)/4_1_cts.log)
+	@for session in $$(call hold_sessions,$(1)); do \
+	  log=$$(@D)/4_2_hold_$$$${session/\//_}.log; \
+	  echo "flow: $(1) hold repair in $$$$session"; \
+	  LEVEL=$(1) HOLD_SESSION=$$$$session $$(OPENROAD) -no_init -exit flow/hold.tcl > $$$$log 2>&1 || \
+	    { tail -25 $$$$log; echo "flow: $(1) failed, see $$$$log"; exit 1; }; \
+	  grep -E '^[a-z_]+: ' $$$$log | grep -v '^flow:' || true; \
+	done
 
 $(2)/5_route/stamp: $(2)/4_cts/4_cts.odb constraints/$(1).sdc $$(call settings,$(1),route) flow/global_route.tcl \
   $$(timing_views_$(1)) $$(FLOW_COMMON) flow-force

@@ -22,6 +22,15 @@ set cts_cluster_size 20
 set cts_cluster_diameter 30
 set cts_setup_margin 10
 set cts_hold_margin 10
+# Hold is repaired again in the modes and corners that the repair above
+# leaves out, each in a session of its own (flow/hold.tcl).
+set cts_hold_sessions {shift/SS shift/FF capture/SS capture/FF func/FF}
+# The control clock's multiplexer takes shift_phase0 without the divider in
+# the test modes, so its registers clocked about 340 ps before the shared
+# logic's there. The first session puts delay cells in front of its test
+# input until they match.
+set cts_test_control {u_clock_mux_control.u_mux B1}
+set cts_test_clock shift_phase0
 
 # Clock gates driving more registers than each figure get the larger cell
 set cts_gate_sizes {10 ICGx2 16 ICGx3 24 ICGx4}

@@ -1,0 +1,36 @@
+# Hold repair in one mode at one corner
+
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count 4
+lassign [split $::env(HOLD_SESSION) /] mode corner
+set database $build_dir/4_cts/4_cts.odb
+
+# Load one corner only
+# With several corners loaded, clk_ctrl takes the slow latency up to its
+# divider at the fast corner too.
+read_db $database
+load_corners [list $corner]
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE $mode
+read_sdc $root_dir/constraints/$top.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# Balance the control clock in the test modes, at the first session's corner
+if {[info exists cts_test_control] && $::env(HOLD_SESSION) eq [lindex $cts_hold_sessions 0]} {
+  source $flow_dir/cts_trunk.tcl
+  balance_test_control $corner
+}
+puts [format "hold: %s at %s before repair, setup %.1f ps, hold %.1f ps" $mode $corner \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Repair hold and legalize the new buffers
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+puts [format "hold: %s at %s after repair, setup %.1f ps, hold %.1f ps" $mode $corner \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+write_db $database

@@ -537,6 +537,11 @@ for the tile's own tree, and 50 ps in hand. The SRAM clock pins join the
 register tree of their tile. The cluster's own registers are balanced to the
 tile registers' arrival within 30 ps.
 
+In the test modes the control clock's multiplexer passes ``shift_phase0``
+without the divider, so its registers would clock ahead of the shared
+logic's by the divider's delay. Delay cells in front of the multiplexer's
+test input make up for it, so that the two trees are balanced in every mode.
+
 Timing budgets
 --------------
 
@@ -592,8 +597,11 @@ Cluster
    Four tiles, three channels of 10 um and two margins of 8 um across. Up
    the die the strip of shared logic, the lower row, a channel, the upper
    row and a margin. The strip is sized from the shared logic's area after
-   synthesis (cells plus scan growth and 10%, at 50%), which with 79,000
-   cells makes it 65.9 um tall and the cluster 501.8 x 311.9 um. Channels
+   synthesis (cells plus scan growth and 10%, at 36%), which with 14,236 um2
+   of cells and 27,036 flip-flops makes it 100.2 um tall and the cluster
+   501.768 x 346.14 um. The strip is filled to only 36% because it carries
+   the AXI4 data path and every tile bus, about three times the tile's wire
+   length per um2 (at 45% its detailed route did not converge). Channels
    hold only wires, repeaters and clock cells. The AXI4 pins are centred on
    the south edge around the clock pin, the AXI4-Lite and test pins take the
    rest of the south edge, and each link pin faces the tile port it serves.

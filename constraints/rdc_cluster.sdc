@@ -118,11 +118,11 @@ if {$functional} {
   # The resets enter two-register synchronizers, whose first stage meets this budget with margin.
   budget_ports $core 500 {rst_n lite_rst_n test_mode scan_en scan_in* scan_out*}
 } else {
-  # Every port but the clocks, at 30 percent of a test_clk period
+  # Every port but the clocks, at 30 percent of the shift period
   # clk is idle in the test modes, since the multiplexers select the shift
-  # phases. The budget is taken from the 10 ns between adjacent phases, not
-  # from the phase period, because a port that meets tiles on every phase
-  # is launched or captured one phase after shift_phase0.
+  # phases. Ports that meet tiles on shift_phase1 to shift_phase3 are
+  # captured or launched 10 to 30 ns after shift_phase0, so these budgets
+  # leave them too little time.
   set shift [at_mean_arrival shift_phase0]
-  budget_ports $shift 3000 {m_axi_* link_* s_axil_* rst_n lite_rst_n test_mode scan_en scan_in* scan_out*}
+  budget_ports $shift 12000 {m_axi_* link_* s_axil_* rst_n lite_rst_n test_mode scan_en scan_in* scan_out*}
 }

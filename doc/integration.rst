@@ -62,3 +62,10 @@ drives the four shift phases. Change ``scan_en`` at least 2 ns before the
 falling edge of ``test_clk`` that follows the rise of ``shift_phase3``, and it
 takes effect for all four tile columns at that point. The scan chain and
 phase map is a hand-off view of the block.
+
+The other ports are timed in shift and capture against ``shift_phase0``,
+with 30% of the 40 ns phase period outside the block. The north links of
+columns 1 to 3 and the east links meet tiles whose phases rise 10 to 30 ns
+after ``shift_phase0``, so they cannot leave that much time outside. Hold
+those inputs steady for the whole test cycle, and sample those outputs only
+after ``shift_phase3`` has risen.

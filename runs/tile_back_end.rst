@@ -190,3 +190,33 @@ What was not checked
 The extracted figures come from one OpenROAD session with both corners
 loaded, which is not how sign-off times the tile, and the views written
 from this tile are the ones the cluster now reads.
+
+Third pass
+----------
+
+The tile was rebuilt from synthesis of the current RTL by ``make signoff``
+from an empty build folder (commits ``7ceb7f2`` to ``97819bc``, with the
+Vt swap of ``flow/eco.tcl`` added before the final views). The repair on
+the global route now aims 15 ps past zero, because the second pass lost
+6.5 ps from the global route to extraction at one input.
+
+.. code-block:: text
+
+   worst slack max -86.8          (global route, before repair)
+   worst slack max 3.8            (after repair)
+   worst slack min 11.8
+   [INFO DRT-0199]   Number of violations = 8174.   (first pass)
+   [INFO DRT-0199]   Number of violations = 0.      (ninth pass, 25 minutes on 12 threads)
+   eco: before  setup 15.6 ps, hold SS 28.3 ps, hold FF 9.6 ps
+   eco: 0 cells swapped in all
+
+The swap found no path within its 10 ps margin, so the final database is
+the routed one. The own checks of this build:
+
+.. code-block:: text
+
+   check_floorplan: utilization 52.2% of the core, 44022 fill and decap cells left out
+   check_vt_mix: PASS SLVT 9.1% of 27712 logic cells, at most 32%
+   check_clock_tree: PASS insertion SS 246.5, TT 182.5, FF 146.6 ps, at most 280
+   check_shift_ir: PASS worst drop VDD 0.074%, VSS 0.070%, at most 3.0%
+   run_scan: PASS rdc_tile: 8 chains, 3961 bits at scan_out and 3831 registers checked

@@ -163,3 +163,118 @@ final database, GDS or ``signoff`` run yet. Nothing was changed to speed it
 up, since the router writes where its violations lie only at the end; the
 next run starts from the placement with the port-buffer fix, whose port
 nets no longer cross the strip.
+
+Third pass
+----------
+
+The cluster was rebuilt from synthesis by ``make signoff`` from an empty
+build folder, on the tile of the tile back end's third pass. Its stages up
+to detailed routing ran with the flow and constraints of ``d427013``; the
+final stage starts from the files of the commit it runs at, whose
+constraints put the test-mode port budget back at 12 ns (``f583761``), so a
+new ``make`` rebuilds the cluster from its clock tree. Three changes came
+from the second pass.
+
+The strip is sized at 36% instead of 45% and placed at a density of 0.50,
+because it carries the AXI4 data path and every tile bus: the second
+pass's global route held 1,435,643 um of wire, about three times the
+tile's wire length per um2, and its detailed route did not converge. The
+global route reserves more of M2 to M4 (0.45, 0.35 and 0.35, against 0.15
+on M5 and M6 and 0.10 on M7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second pass (``411b074``)
+     - third pass
+   * - strip height
+     - 80.48 um
+     - 100.20 um
+   * - die
+     - 501.768 x 326.43 um
+     - 501.768 x 346.14 um
+   * - global route demand M2 / M3 / M4
+     - 575,541 / 750,149 / 636,452
+     - 446,623 / 634,295 / 620,792
+   * - global route demand M5 / M6 / M7
+     - 235,940 / 270,773 / 21,388
+     - 296,183 / 423,335 / 22,585
+   * - overflow
+     - 0
+     - 0
+   * - router violations at 40% of the first pass
+     - 21,414
+     - 12,875
+
+In the test modes the control clock's multiplexer takes ``shift_phase0``
+without the divider, so the control registers clocked ahead of the shared
+logic's there. A probe of the second pass's tree found 3,002 hold misses in
+capture at SS, down to -241 ps, and 195 in shift. The first hold session
+(``flow/hold.tcl``) now puts delay cells in front of the multiplexer's test
+input, and hold is then repaired in each mode and corner that the tree
+stage leaves out, one corner a session:
+
+.. code-block:: text
+
+   hold: 2718 control clock registers clock 162.4 ps before the others on shift_phase0
+   hold: 6 delay cells in front of u_clock_mux_control.u_mux/B1, control registers early by -0.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - hold before (ps)
+     - endpoints below the 10 ps margin
+     - hold buffers
+   * - tree stage, func at SS
+     - -477.9
+     - not printed
+     - 11,259
+   * - shift at SS
+     - -46.3
+     - 140
+     - 77
+   * - shift at FF
+     - -35.5
+     - 418
+     - 476
+   * - capture at SS
+     - -33.4
+     - 236
+     - 262
+   * - capture at FF
+     - -27.3
+     - 15,661
+     - 17,886
+   * - func at FF
+     - -47.3
+     - 1,200
+     - 3,092
+
+The capture session at FF buffered most scan inputs: with the scan enable
+held at 0 the scan inputs are still timed for hold, and at FF most of them
+sat between 0 and the 10 ps margin. A margin of 0 in that session would
+have needed far fewer buffers, which was not tried.
+
+The cluster constraints now hold the sampled scan enable at 1 in shift and
+0 in capture, as the tile's hold their port, by a case on the sampling
+register's inverted output. Without it the scan inputs were timed in
+capture and the functional inputs in shift.
+
+After the tree and its repair, setup at SS was -176.7 ps; at global route
+(no repair) it read -256.4 ps, hold -32.1 ps in the flow's mode. A probe of
+the routed-globally database with placement parasitics found 539 failing
+endpoints (-29,444 ps in all): most are link inputs of tile (1, 0) from the
+north and west ports, behind the hold buffers that the session at FF added,
+and the worst (-153.9 ps) are two clock-gate enables in stream port 1's
+scalar store. In a trial run of this placement on the second pass's tile
+views, the same enables were fed from tile (0, 1) through about 850 ps of
+logic and long wires, its logic cells already SLVT:
+
+.. code-block:: text
+
+   u_tile_0_1/south_sca_valid_out (rdc_tile)   405.0  802.3
+   wire4966/Y (BUFx12f_ASAP7_75t_SL)            34.8  953.3
+   u_memory_system.g_port[1].u_port.u_scalar_store.g_word[7].u_gate.u_gate/ENA  1655.1
+   slack (VIOLATED)                                    -182.5

@@ -201,4 +201,13 @@ the placement report, or of the routing stage where the row says so.
      - 58,906 after the first pass, 27,119 at 60% of the second
      - 501.768 x 326.43 um
      - ``411b074`` and ``8cd8b66``; edge link port buffers 130 um from their pins (see the cluster back-end record)
-
+   * - 19
+     - tile
+     - GDS, full ``signoff`` run: SIGNOFF PASS
+     - +16.3 (sign-off, func at SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router); sign-off ``drc`` passes
+     - 113.94 um square, 52.2% without fill
+     - ``7ceb7f2`` to ``2c2566b``, from synthesis of the frozen RTL by ``make signoff``; 15 ps setup margin at global route, no Vt swap needed (see the tile back-end record)

@@ -220,3 +220,43 @@ the routed one. The own checks of this build:
    check_clock_tree: PASS insertion SS 246.5, TT 182.5, FF 146.6 ps, at most 280
    check_shift_ir: PASS worst drop VDD 0.074%, VSS 0.070%, at most 3.0%
    run_scan: PASS rdc_tile: 8 chains, 3961 bits at scan_out and 3831 registers checked
+
+The first ``signoff`` run of this build, from ``make signoff``, failed
+only its slack check, on the pending row of the second pass's 1.5 ps miss,
+under which nothing failed any more. With the row removed, the full run
+``signoff run signoff/rdc_tile.toml -j 2 --record`` ended:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 3608 s
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF PASS rdc_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second pass (``244f19c``)
+     - third pass
+   * - sign-off setup, func, SS
+     - -1.5 ps
+     - +16.3 ps
+   * - sign-off hold, FF
+     - +7.6 ps
+     - +9.6 ps
+   * - register mean latency, SS
+     - 214.9 ps
+     - 213.0 ps
+   * - clock skew
+     - not recorded
+     - 38.4 ps
+   * - static IR drop (``signoff`` ir)
+     - not recorded
+     - 0.37%
+   * - SLVT share
+     - 7.3%
+     - 9.1%
+   * - router violations
+     - 0
+     - 0

@@ -61,6 +61,19 @@ proc hold_trunk_pins {} {
   }
 }
 
+# Give every tile clock pin on a net a buffer of its own beside the pin
+# One buffer driving both tiles of a column from the strip left a 150 um
+# wire to the upper tile's pin, with 246 ps of slew there at SS.
+proc buffer_tile_pins {net cell} {
+  global tile_master
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $tile_master && [$iterm isInputSignal]} {
+      delay_pin $iterm $cell clock_pin_buffer_[$inst getName] 1
+    }
+  }
+}
+
 # Join the held pins again
 # Root pins go back on their own net, the root of the shared logic's tree.
 # The trunk starts with a buffer at the clock port, and each multiplexer on it
@@ -90,7 +103,8 @@ proc join_trunk_pins {} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        buffer_behind $iterm $cts_root_buffer [string map {. _} $name]_clock_buffer $x $y
+        set buffer [buffer_behind $iterm $cts_root_buffer [string map {. _} $name]_clock_buffer $x $y]
+        buffer_tile_pins [[$buffer findITerm Y] getNet] $cts_root_buffer
       }
     }
   }
@@ -152,9 +166,9 @@ proc delay_pin {iterm cell name count} {
 # The tile's Liberty view leaves out its own tree, so cts_tile_latency stands
 # for it. Earlier tiles then get delay cells of their own in front of the pin.
 proc balance_trunk {} {
-  global cts_corners cts_tile_latency cts_delay_step cts_delay_limit cts_delay_cell trunk_buffer
+  global cts_corners cts_tile_latency cts_delay_step cts_delay_limit cts_delay_cell trunk_buffer cts_trunk_wire_length
   set corner [lindex $cts_corners 0]
-  repair_clock_nets
+  repair_clock_nets -max_wire_length $cts_trunk_wire_length
   estimate_parasitics -placement
   set delays 0
   while {1} {

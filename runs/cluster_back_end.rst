@@ -278,3 +278,54 @@ logic and long wires, its logic cells already SLVT:
    wire4966/Y (BUFx12f_ASAP7_75t_SL)            34.8  953.3
    u_memory_system.g_port[1].u_port.u_scalar_store.g_word[7].u_gate.u_gate/ENA  1655.1
    slack (VIOLATED)                                    -182.5
+
+Clock trunk changes tried on this placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of this pass drives both tiles of a column from one buffer in the
+strip. A probe of the database after global routing (placement parasitics,
+SS) found the wire to the upper tile's pin with 246 ps of slew and 74 ps of
+delay, beyond the 60 ps that sign-off allows at a clock pin at TT. Because
+that wire does not speed up at FF as the shared logic's cells do, the upper
+tiles clock late there: tile (1, 0)'s link inputs missed hold at FF by
+43 ps before the session at FF buffered them, and those buffers cost the
+same paths their setup at SS (-153.8 ps at ``north_sca_data_in[29]``).
+
+Two changes to ``flow/cts_trunk.tcl`` were run through the tree stage alone
+(``flow/cts.tcl`` on 2 threads, on this run's stitched placement): a buffer
+beside every tile clock pin, and the trunk's wires buffered every 50 um
+instead of the repair's 151 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this run's tree
+     - pin buffers
+     - pin buffers, 50 um
+   * - tile pins at SS
+     - 365.7 to 402.4 ps
+     - 347.7 to 374.6 ps
+     - 360.1 to 382.6 ps
+   * - slew at the upper tiles' pins, SS
+     - 246 ps (after the hold sessions)
+     - 26 ps
+     - 36 ps
+   * - largest slew at a trunk buffer's input, SS
+     - not read
+     - 158 ps
+     - 135 ps
+   * - tile (1, 0) link input hold at FF, before the hold sessions
+     - -43.4 ps (from the probe above)
+     - -43.4 ps
+     - -34.1 ps
+   * - setup at SS after the tree's repair
+     - -176.7 ps
+     - -164.3 ps
+     - -197.4 ps
+
+Both are kept for the next run. About 55 ps of wire remains where the
+trunk crosses a lower tile to reach an upper tile's pin, which no buffer
+can split, so the upper tiles still clock late at FF and their link inputs
+still need hold buffers there. The next step is to balance the upper tiles
+against the shared logic at FF as well as at SS; this was not tried.

@@ -50,6 +50,11 @@ set cts_tile_latency 215
 set cts_delay_cell BUFx4_ASAP7_75t_L
 set cts_delay_step 18
 set cts_delay_limit 24
+# The trunk's wires are buffered every 50 um. With the repair's own 151 um,
+# about 200 ps of the path to an upper tile was wire, which does not speed
+# up at FF as the shared logic's buffered tree does, so the tiles clocked
+# 98 ps after the shared registers there and the links needed hold buffers.
+set cts_trunk_wire_length 50
 
 # Clock cells of the RTL
 # The multiplexers and the divider's buffer are sized up, since an AO22x1

@@ -287,9 +287,9 @@ strip. A probe of the database after global routing (placement parasitics,
 SS) found the wire to the upper tile's pin with 246 ps of slew and 74 ps of
 delay, beyond the 60 ps that sign-off allows at a clock pin at TT. Because
 that wire does not speed up at FF as the shared logic's cells do, the upper
-tiles clock late there: tile (1, 0)'s link inputs missed hold at FF by
-43 ps before the session at FF buffered them, and those buffers cost the
-same paths their setup at SS (-153.8 ps at ``north_sca_data_in[29]``).
+tiles clock late there. Tile (1, 0)'s link input ``north_sca_data_in[29]``
+carries 7 hold buffers from the repairs, and reads +55.2 ps of hold at FF
+and -153.8 ps of setup at SS.
 
 Two changes to ``flow/cts_trunk.tcl`` were run through the tree stage alone
 (``flow/cts.tcl`` on 2 threads, on this run's stitched placement): a buffer
@@ -315,10 +315,10 @@ instead of the repair's 151 um.
      - not read
      - 158 ps
      - 135 ps
-   * - tile (1, 0) link input hold at FF, before the hold sessions
-     - -43.4 ps (from the probe above)
-     - -43.4 ps
-     - -34.1 ps
+   * - hold at FF at ``u_tile_1_0/north_sca_data_in[29]``
+     - +55.2 ps, after the hold sessions
+     - -43.4 ps, before them
+     - -34.1 ps, before them
    * - setup at SS after the tree's repair
      - -176.7 ps
      - -164.3 ps

@@ -537,6 +537,14 @@ for the tile's own tree, and 50 ps in hand. The SRAM clock pins join the
 register tree of their tile. The cluster's own registers are balanced to the
 tile registers' arrival within 30 ps.
 
+The column multiplexers take ``clk`` from a trunk of their own, and each
+tile clock pin has a buffer beside it. Delay cells on the trunk and in
+front of the tile pins bring the tile registers to the shared logic's mean
+at SS. The trunk's wires are buffered every 50 um, but the stretch that
+crosses a lower tile to reach an upper tile's pin cannot be, and because
+wire delay does not shrink at FF as cell delay does, the upper tiles clock
+later than the shared logic at FF.
+
 In the test modes the control clock's multiplexer passes ``shift_phase0``
 without the divider, so its registers would clock ahead of the shared
 logic's by the divider's delay. Delay cells in front of the multiplexer's

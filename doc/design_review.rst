@@ -268,8 +268,12 @@ Found in the project
      - The column multiplexers take ``clk`` from a trunk of their own, each
        driving its two tiles through a buffer, and delay cells on the trunk
        and in front of each tile pin bring the tile registers to the shared
-       logic's mean. The 270 ps share is still missed, because the shared
-       logic's own tree takes about 540 ps to its registers.
+       logic's mean. Each tile clock pin has a buffer of its own, since
+       one buffer for both tiles of a column left 246 ps of slew at the
+       upper tile's pin. The 270 ps share is still missed, because the
+       shared logic's own tree takes about 540 ps to its registers, and
+       the upper tiles clock late at FF, where the trunk's wire across the
+       lower tile does not speed up.
      - cluster clock tree and routing (``runs/cluster_back_end.rst``)
    * - 27
      - In the test modes the control clock's multiplexer takes

@@ -11,40 +11,39 @@ BF16 compute unit with FP32 accumulation and a memory unit of eight
 
 ![Routed tile](runs/rdc_tile_routed.png)
 
-The design is not signed off. The tile has been routed to GDS twice and
-judged by full `signoff` runs. The cluster has been placed, stitched, given
-its clock tree and routed globally; its detailed routing was stopped in its
-second pass, so it has no GDS and no `signoff` run yet.
-The RTL is frozen. The table gives the targets of the
-specification against what has been measured, each with the run that
-measured it.
+The tile is signed off: a full `signoff` run on the tile that `make
+signoff` built from an empty build folder ended in SIGNOFF PASS. The
+cluster is not signed off. Its clock tree, hold repair in every mode and
+corner, and global route are done on that tile; its detailed routing is
+recorded in `runs/cluster_back_end.rst`, and it has no `signoff` run yet.
+The RTL is frozen. The table gives the targets of the specification
+against what has been measured, each with the run that measured it.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; the run records give
-the commit of each. Tile figures are from the routed tile with extracted
-parasitics (commit `244f19c`); cluster figures are from the run of commit
-`411b074` and the stages after it.
+Tile figures are from the third pass (`runs/tile_back_end.rst`), cluster
+figures from its third pass (`runs/cluster_back_end.rst`), both built by
+`make signoff` from an empty build folder.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack: 53 of 54 items pass, setup in func at SS misses by 1.5 ps at one input endpoint (listed) | `runs/tile_back_end.rst` |
-| core clock at SS, cluster | 1,111 ps | -89.1 ps after the clock tree and its repair; -1,536 ps at global route, all on edge link ports whose buffers sit 130 um from their pins (placement fix committed, not yet run) | `runs/cluster_back_end.rst` |
-| sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.785 of 8 lane operations per cycle (97.3%), `LANES` = 1 | `runs/bench_and_mutants.rst` |
-| tile size | about 28,000 cells, 8 SRAMs | 25,247 cells after synthesis, 27,370 logic cells routed | `runs/first_synthesis.rst`, `make checks-tile` |
+| core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +16.3 ps (func, SS), hold +9.6 ps (FF) | `runs/tile_back_end.rst` |
+| core clock at SS, cluster | 1,111 ps | -176.7 ps after the clock tree and its repair, -256.4 ps at global route (no repair); 539 failing endpoints, mostly tile (1, 0)'s link inputs behind hold buffers from the repair at FF | `runs/cluster_back_end.rst` |
+| sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.785 of 8 lane operations per cycle (97.3%), `LANES` = 1 | `signoff` bench, `runs/bench_and_mutants.rst` |
+| tile size | about 28,000 cells, 8 SRAMs | 25,394 cells after synthesis, 27,712 placed | `signoff` size |
 | shared logic size | about 16,000 cells | 84,851 logic cells after synthesis | `signoff` size; listed in `signoff/pending` |
-| tile outline | near-square, aspect <= 1.3, 52% | 113.94 um square, 52.0% routed (fill left out) | `make checks-tile` |
-| cluster outline | two rows of four tiles above a strip, channels <= 12 um | 501.768 x 326.43 um, strip 80.48 um | `runs/cluster_back_end.rst` |
-| SLVT share | at most 32% of cells | tile 7.3% routed; shared logic 8.9% after synthesis | `check_vt_mix`, synthesis report |
-| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 247.2 ps at SS; cluster (placement parasitics, SS): tile pins 360 to 398 ps, `clk` registers 588 ps mean | `check_clock_tree`, `runs/cluster_back_end.rst` |
-| static IR drop in shift | 3% per rail | tile 0.086% (VDD), 0.063% (VSS) | `check_shift_ir` |
+| tile outline | near-square, aspect <= 1.3, 52% | 113.94 um square, 52.2% | `signoff` placement, `check_floorplan` |
+| cluster outline | two rows of four tiles above a strip, channels <= 12 um | 501.768 x 346.14 um (173,682 um2), strip 100.20 um, channels 10 um | cluster floorplan |
+| SLVT share | at most 32% of cells | tile 9.1% routed; shared logic 9.8% after synthesis | `check_vt_mix`, synthesis report |
+| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 246.5 ps at SS; cluster (placement parasitics, SS): tile pins 365.7 to 402.4 ps, `clk` registers 582.0 ps mean | `check_clock_tree`, `runs/cluster_back_end.rst` |
+| static IR drop | 3% per rail in shift; the tile's share 0.4% | tile 0.074% (VDD) and 0.070% (VSS) in shift, 0.37% at the workload | `check_shift_ir`, `signoff` ir |
 | static IR drop, cluster share | 2.0% at the workload's power | grid-only 1.22% (VDD), 1.24% (VSS) at the estimated current | `runs/cluster_grid_drop.rst` |
-| scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 456 lockup latches where chains change clock | `stitch_scan`, `check_floorplan` |
-| shift simulation | every chain on the final netlist | tile passes on the routed database (3,961 bits, 3,831 registers) | `tests/scan/run_scan.py` |
+| scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 452 lockup latches where chains change clock | `stitch_scan`, `check_floorplan` |
+| shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster not run | `tests/scan/run_scan.py` |
 | four-state reset check | no control output unknown after reset | passes | `make xcheck` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels, in CI from RTL freeze on | `signoff` coverage |
+| coverage | 90% of lines and branches | 100% and 100% at both levels, in CI | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 caught | tile 30 and 20, cluster 27 and 19 | `runs/bench_and_mutants.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL with 23 checks passed in the full run; its clock and electrical items passed there and failed only on rows since removed from `signoff/pending`, gate simulation passes 24 of 24 since, and the 1.5 ps setup miss stays open; cluster: not run | `signoff run signoff/rdc_tile.toml --record`, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); cluster: not run | `signoff run signoff/rdc_tile.toml --record`, `runs/signoff.csv` |
 
 ## Documents
 
@@ -87,29 +86,31 @@ line and branch coverage at both levels beside the bench and the mutants.
 
 ## Open
 
-- The cluster has no final database, GDS or `signoff` run: its detailed
-  routing left 58,906 violations after the first of its passes (71 minutes
-  on 14 threads) and was stopped in the second, at 27,119.
-- The cluster's edge link ports miss by up to 1.5 ns at global route,
-  because placement put their buffers in the strip, 130 um from the pins.
-  Placement now moves them beside their pins (tried on the placed cluster,
-  not yet run through the flow).
-- The cluster's clock tree misses the plan's split: the tile pins arrive at
-  360 to 398 ps against 270, since the shared logic's own tree takes about
-  590 ps to its registers and the tiles are balanced to it.
-- The cluster's global route is taken without repair, because the repair
-  ran for 85 minutes without finishing on 114,000 nets.
-- The tile misses setup by 1.5 ps at one input endpoint, listed in
-  `signoff/pending`; a Vt swap on the routed tile would mend it, but would
-  change the views that the cluster reads.
-- The routed tile and the cluster run in the run records come from the RTL
-  before its last change (simulation-only assertion guards and unused
-  `scan_en` ports), which re-maps the synthesized netlists, so `make`
-  rebuilds both levels from synthesis. sign-off's `rtl` check proved the
-  routed tile equal to the current RTL.
-- The cluster's own checks that need its final netlist (insertion to the
-  tile pins, flat timing across the hierarchy, shift IR drop and the shift
-  simulation) have not been run on a routed cluster.
+- The cluster is not signed off and has no `signoff` run. Its detailed
+  routing (14 threads, from a global route with no overflow) left 40,152
+  violations after its first pass, which took 70 minutes; its state at the
+  end of this work is in `runs/cluster_back_end.rst`.
+- Cluster setup at SS: -176.7 ps after the tree and -256.4 ps at global
+  route, where the repair is off because it ran for over 85 minutes on the
+  cluster. The misses are tile (1, 0)'s link inputs, slowed by hold buffers
+  that the repair at FF put there, and two clock-gate enables in stream
+  port 1 fed from tile (0, 1) through long wires.
+- The upper tiles clock late at FF, because the trunk's wire across a lower
+  tile does not speed up there. Tile pin buffers and a 50 um repeater
+  spacing on the trunk are in the flow and were run through the tree stage
+  only.
+- The cluster's tree misses the plan's split: tile pins at 366 to 402 ps
+  against 270, since the shared logic's own tree takes about 580 ps.
+- The hold session in capture at FF added 17,886 buffers, most of the
+  33,052 that the cluster's hold repairs added.
+- In shift and capture, ports that meet tiles on `shift_phase1` to
+  `shift_phase3` cannot leave 30% of the 40 ns phase period outside the
+  block, as the specification's limits ask against `shift_phase0`.
+- The cluster's tree and global route ran with the constraints before the
+  test-mode port budget went back to 12 ns, so `make` rebuilds the cluster
+  from its tree.
 - The shared logic is 84,851 logic cells against the 48,000 that the locked
   size allows, because of the storage the specification requires.
-- Four cluster mutants survive (13, 24, 26, 93), each analysed in `runs/bench_and_mutants.rst`.
+- Four cluster mutants survive (13, 24, 26, 93), each analysed in
+  `runs/bench_and_mutants.rst`.
+- CI takes about an hour on this machine, against the 20 minutes aimed at.

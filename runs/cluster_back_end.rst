@@ -259,8 +259,11 @@ have needed far fewer buffers, which was not tried.
 
 The cluster constraints now hold the sampled scan enable at 1 in shift and
 0 in capture, as the tile's hold their port, by a case on the sampling
-register's inverted output. Without it the scan inputs were timed in
-capture and the functional inputs in shift.
+register's inverted output. Without it every scan-enable pin was timed
+from the sampling register on ``test_clk``: on the second pass's tree, hold
+in shift at FF read -219,553 ps in all, and -3,577 ps with the case. The
+kit's scan flip-flop keeps an unconditional hold check on both D and SI, so
+both stay timed in every mode.
 
 After the tree and its repair, setup at SS was -176.7 ps; at global route
 (no repair) it read -256.4 ps, hold -32.1 ps in the flow's mode. A probe of

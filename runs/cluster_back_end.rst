@@ -332,3 +332,41 @@ trunk crosses a lower tile to reach an upper tile's pin, which no buffer
 can split, so the upper tiles still clock late at FF and their link inputs
 still need hold buffers there. The next step is to balance the upper tiles
 against the shared logic at FF as well as at SS; this was not tried.
+
+Detailed routing of the third pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route ran on 14 threads from the global route without repair.
+Each pass took longer than the tile's whole route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time
+     - violations after it
+   * - 1
+     - 61 minutes
+     - 40,152
+   * - 2
+     - 87 minutes
+     - 5,135
+   * - 3
+     - stopped at 40% after about 30 minutes
+     - 3,911 at that point
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5135.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Metal Spacing      166     67      0    742      0    101      0     22      0      3      0
+   Recheck              8    905      0    639      0     73      0      1      0      0      0
+   eolKeepOut           0   1026      0    217      0    170      0     15      0      9      0
+
+At the third pass's pace the route, its final stage and a cluster
+``signoff`` run would have ended two hours after the time left for this
+run, so it was stopped, and the cluster has no final database, GDS or
+``signoff`` run. The cores went to a rebuild of the cluster from its
+floorplan with the constraints and clock trunk of the current commit,
+through global routing, so that the next run starts its detailed route
+from stages whose inputs match the checkout.

@@ -14,8 +14,9 @@ BF16 compute unit with FP32 accumulation and a memory unit of eight
 The tile is signed off: a full `signoff` run on the tile that `make
 signoff` built from an empty build folder ended in SIGNOFF PASS. The
 cluster is not signed off. Its clock tree, hold repair in every mode and
-corner, and global route are done on that tile; its detailed routing is
-recorded in `runs/cluster_back_end.rst`, and it has no `signoff` run yet.
+corner, and global route are done on that tile; its detailed routing was
+stopped in its third pass (`runs/cluster_back_end.rst`), so it has no GDS
+and no `signoff` run yet.
 The RTL is frozen. The table gives the targets of the specification
 against what has been measured, each with the run that measured it.
 
@@ -86,10 +87,12 @@ line and branch coverage at both levels beside the bench and the mutants.
 
 ## Open
 
-- The cluster is not signed off and has no `signoff` run. Its detailed
-  routing (14 threads, from a global route with no overflow) left 40,152
-  violations after its first pass, which took 70 minutes; its state at the
-  end of this work is in `runs/cluster_back_end.rst`.
+- The cluster is not signed off and has no final database, GDS or
+  `signoff` run. Its detailed routing (14 threads, from a global route with
+  no overflow) left 40,152 violations after a first pass of 61 minutes and
+  5,135 after a second of 87, and was stopped in its third
+  (`runs/cluster_back_end.rst`). Routing, the final stage and `signoff` at
+  the cluster take about five to six hours at that pace.
 - Cluster setup at SS: -176.7 ps after the tree and -256.4 ps at global
   route, where the repair is off because it ran for over 85 minutes on the
   cluster. The misses are tile (1, 0)'s link inputs, slowed by hold buffers

@@ -370,3 +370,58 @@ run, so it was stopped, and the cluster has no final database, GDS or
 floorplan with the constraints and clock trunk of the current commit,
 through global routing, so that the next run starts its detailed route
 from stages whose inputs match the checkout.
+
+Rebuild through global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make build/rdc_cluster/5_route/5_1_global.odb`` rebuilt the cluster from
+its floorplan with the files of ``43f9cd4``, on the same tile. The
+placement, stitching and tree were as in the trunk trial above (tile pins
+360.1 to 382.6 ps at SS, registers 578.7 ps, 452 lockup latches).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first build of this pass
+     - rebuild
+   * - setup at SS after the tree's repair
+     - -176.7 ps
+     - -197.4 ps
+   * - hold buffers: tree stage, shift SS, shift FF
+     - 11,259, 77, 476
+     - 11,605, 24, 528
+   * - hold buffers: capture SS, capture FF, func FF
+     - 262, 17,886, 3,092
+     - 251, 18,341, 1,319
+   * - test-mode control clock delay cells
+     - 6
+     - 5
+   * - global route overflow
+     - 0
+     - 0
+   * - setup at SS, global route (no repair)
+     - -256.4 ps
+     - -238.3 ps
+   * - hold, global route, flow mode
+     - -32.1 ps
+     - -13.2 ps
+   * - failing setup endpoints in func at SS (placement parasitics)
+     - 539, -29,443.8 ps in all
+     - 408, -13,967.6 ps in all
+
+The tile pin buffers and the shorter trunk repeaters cut the functional
+hold buffers at FF by more than half. The capture session at FF still adds
+18,341 buffers and ends at -5.7 ps.
+
+In shift at SS the same database misses setup at the test-mode port
+budgets: outputs launched by the upper tiles of column 3 on
+``shift_phase3`` (``link_north3_vec_valid_out``, -2,226 ps), inputs to
+tiles on ``shift_phase1`` (``u_tile_1_1/north_sca_data_in[25]``,
+-2,713 ps), and ``scan_en`` into its sampling register on the falling edge
+of ``test_clk`` (-8,008 ps), because every port is budgeted at 12 ns
+against ``shift_phase0``. Budgeting ``scan_en`` at 3 ns (30% of a
+``test_clk`` period) against ``test_clk`` would match the 2 ns that the
+integration notes give the tester before that edge; it was not changed
+here, since a change to the constraints reruns the cluster from its
+floorplan.

@@ -211,3 +211,23 @@ the placement report, or of the routing stage where the row says so.
      - 0 (router); sign-off ``drc`` passes
      - 113.94 um square, 52.2% without fill
      - ``7ceb7f2`` to ``2c2566b``, from synthesis of the frozen RTL by ``make signoff``; 15 ps setup margin at global route, no Vt swap needed (see the tile back-end record)
+   * - 20
+     - cluster
+     - detailed routing, stopped in the third pass
+     - -176.7 after the tree's repair; -256.4 at global route (no repair)
+     - -29,443.8 (placement parasitics, on the global route's database)
+     - -32.1 (global route, flow mode)
+     - 0 (global route)
+     - 40,152 after the first pass, 5,135 after the second, 3,911 at 40% of the third
+     - 501.768 x 346.14 um, strip 100.20 um
+     - ``7ceb7f2`` to ``d427013``, strip at 36%, hold sessions in every mode and corner, 33,052 hold buffers (see the cluster back-end record)
+   * - 21
+     - cluster
+     - global route, for the next detailed route
+     - -197.4 after the tree's repair; -238.3 at global route (no repair)
+     - -13,967.6 (placement parasitics, on the global route's database)
+     - -13.2 (global route, flow mode)
+     - 0
+     - not routed in detail
+     - 501.768 x 346.14 um, strip 100.20 um
+     - ``43f9cd4``, tile clock pin buffers and 50 um trunk repeaters; 32,068 hold buffers, 18,341 of them in capture at FF (see the cluster back-end record)

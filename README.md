@@ -29,14 +29,14 @@ figures from its third pass (`runs/cluster_back_end.rst`), both built by
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +16.3 ps (func, SS), hold +9.6 ps (FF) | `runs/tile_back_end.rst` |
-| core clock at SS, cluster | 1,111 ps | -176.7 ps after the clock tree and its repair, -256.4 ps at global route (no repair); 539 failing endpoints, mostly tile (1, 0)'s link inputs behind hold buffers from the repair at FF | `runs/cluster_back_end.rst` |
+| core clock at SS, cluster | 1,111 ps | -197.4 ps after the clock tree and its repair, -238.3 ps at global route (no repair), 408 failing endpoints with placement parasitics; not routed in detail | `runs/cluster_back_end.rst` |
 | sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.785 of 8 lane operations per cycle (97.3%), `LANES` = 1 | `signoff` bench, `runs/bench_and_mutants.rst` |
 | tile size | about 28,000 cells, 8 SRAMs | 25,394 cells after synthesis, 27,712 placed | `signoff` size |
 | shared logic size | about 16,000 cells | 84,851 logic cells after synthesis | `signoff` size; listed in `signoff/pending` |
 | tile outline | near-square, aspect <= 1.3, 52% | 113.94 um square, 52.2% | `signoff` placement, `check_floorplan` |
 | cluster outline | two rows of four tiles above a strip, channels <= 12 um | 501.768 x 346.14 um (173,682 um2), strip 100.20 um, channels 10 um | cluster floorplan |
 | SLVT share | at most 32% of cells | tile 9.1% routed; shared logic 9.8% after synthesis | `check_vt_mix`, synthesis report |
-| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 246.5 ps at SS; cluster (placement parasitics, SS): tile pins 365.7 to 402.4 ps, `clk` registers 582.0 ps mean | `check_clock_tree`, `runs/cluster_back_end.rst` |
+| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 246.5 ps at SS; cluster (placement parasitics, SS): tile pins 360.1 to 382.6 ps, `clk` registers 578.7 ps mean | `check_clock_tree`, `runs/cluster_back_end.rst` |
 | static IR drop | 3% per rail in shift; the tile's share 0.4% | tile 0.074% (VDD) and 0.070% (VSS) in shift, 0.37% at the workload | `check_shift_ir`, `signoff` ir |
 | static IR drop, cluster share | 2.0% at the workload's power | grid-only 1.22% (VDD), 1.24% (VSS) at the estimated current | `runs/cluster_grid_drop.rst` |
 | scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 452 lockup latches where chains change clock | `stitch_scan`, `check_floorplan` |
@@ -93,25 +93,26 @@ line and branch coverage at both levels beside the bench and the mutants.
   5,135 after a second of 87, and was stopped in its third
   (`runs/cluster_back_end.rst`). Routing, the final stage and `signoff` at
   the cluster take about five to six hours at that pace.
-- Cluster setup at SS: -176.7 ps after the tree and -256.4 ps at global
+- Cluster setup at SS: -197.4 ps after the tree and -238.3 ps at global
   route, where the repair is off because it ran for over 85 minutes on the
-  cluster. The misses are tile (1, 0)'s link inputs, slowed by hold buffers
-  that the repair at FF put there, and two clock-gate enables in stream
-  port 1 fed from tile (0, 1) through long wires.
+  cluster. The misses are link inputs of the upper tiles, slowed by hold
+  buffers that the repair at FF put there, and two clock-gate enables in
+  stream port 1 fed from tile (0, 1) through long wires.
 - The upper tiles clock late at FF, because the trunk's wire across a lower
-  tile does not speed up there. Tile pin buffers and a 50 um repeater
-  spacing on the trunk are in the flow and were run through the tree stage
-  only.
-- The cluster's tree misses the plan's split: tile pins at 366 to 402 ps
+  tile does not speed up there. Tile pin buffers and 50 um trunk repeaters
+  halved the functional hold buffers at FF; balancing the upper tiles at FF
+  too was not tried.
+- The cluster's tree misses the plan's split: tile pins at 360 to 383 ps
   against 270, since the shared logic's own tree takes about 580 ps.
-- The hold session in capture at FF added 17,886 buffers, most of the
-  33,052 that the cluster's hold repairs added.
+- The hold session in capture at FF adds 18,341 buffers, most of the
+  32,068 that the cluster's hold repairs add.
 - In shift and capture, ports that meet tiles on `shift_phase1` to
   `shift_phase3` cannot leave 30% of the 40 ns phase period outside the
-  block, as the specification's limits ask against `shift_phase0`.
-- The cluster's tree and global route ran with the constraints before the
-  test-mode port budget went back to 12 ns, so `make` rebuilds the cluster
-  from its tree.
+  block, as the specification's limits ask against `shift_phase0`, and
+  `scan_en`, budgeted the same way, misses its sampling edge on `test_clk`
+  by 8 ns; budgeting it against `test_clk` is the intended fix.
+- The build folder holds the cluster through global routing at the current
+  flow and constraints, so `make signoff` continues with its detailed route.
 - The shared logic is 84,851 logic cells against the 48,000 that the locked
   size allows, because of the storage the specification requires.
 - Four cluster mutants survive (13, 24, 26, 93), each analysed in

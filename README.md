@@ -111,8 +111,6 @@ line and branch coverage at both levels beside the bench and the mutants.
   block, as the specification's limits ask against `shift_phase0`, and
   `scan_en`, budgeted the same way, misses its sampling edge on `test_clk`
   by 8 ns; budgeting it against `test_clk` is the intended fix.
-- The build folder holds the cluster through global routing at the current
-  flow and constraints, so `make signoff` continues with its detailed route.
 - The shared logic is 84,851 logic cells against the 48,000 that the locked
   size allows, because of the storage the specification requires.
 - Four cluster mutants survive (13, 24, 26, 93), each analysed in

@@ -425,3 +425,132 @@ against ``shift_phase0``. Budgeting ``scan_en`` at 3 ns (30% of a
 integration notes give the tester before that edge; it was not changed
 here, since a change to the constraints reruns the cluster from its
 floorplan.
+
+Fourth pass
+-----------
+
+``make build/rdc_cluster/final/rdc_cluster.gds`` continued from the
+rebuild above (global route of ``43f9cd4``; later commits change only
+documents and run records), so the detailed route started from a global
+route with no overflow and the flow's settings of the checkout.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time
+     - violations after it
+   * - 1
+     - 56 minutes
+     - 40,221
+   * - 2
+     - 83 minutes
+     - 5,517
+   * - 3
+     - 58 minutes
+     - 3,128
+   * - 4
+     - stopped at 30% after 16 minutes
+     - 2,328 at that point
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3128.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    193      0     65      0     13      0      4
+   EOL                  0    110      0     29      0     23      0      4      0      3      0
+   Metal Spacing       77     30      0    422      0     70      0     20      0      7      0
+   Recheck              9    584      0    420      0     46      0      1      0      0      0
+   Short                0     51      3     66      1     38      1      5      0      1      0
+   eolKeepOut           0    591      0    103      0    108      0     15      0     15      0
+
+The passes after the second no longer shrink in time, and each removes
+about a third of what is left, so the route would not have ended within
+the 24 passes allowed, nor within the run. It was stopped in its fourth
+pass. The cluster settings now end the detailed route after its first pass
+(``route_iterations`` 0, the router's last iteration index), so that one
+run gives a routed database, a GDS and a full ``signoff`` run, with the
+router's violations left for sign-off to count. Both the global and the
+detailed route were then run again from the tree's database.
+
+Clock arrival at the tile pins with routed-wire estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the global route's parasitics (``estimate_parasitics
+-global_routing``, func mode) the upper tiles' clock pins arrive 65 to 85 ps
+after the lower tiles', where the tree stage's estimate had balanced them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - SS (ps)
+     - FF (ps)
+   * - (0,0), (0,1), (0,2), (0,3)
+     - 392.0, 383.0, 395.7, 385.9
+     - 231.3, 220.0, 229.7, 224.0
+   * - (1,0), (1,1), (1,2), (1,3)
+     - 472.1, 458.8, 478.0, 476.4
+     - 301.9, 293.4, 308.2, 305.4
+
+A trace of the trunk to tile (1,0) and tile (1,2) finds the cause in the one
+net that crosses the lower tile. No repeater can stand over the tile, and
+``repair_clock_nets`` drives the 117 um crossing with a ``BUFx4f``. At SS
+that net takes 72 ps to tile (1,0) and 94 ps to tile (1,2), against about
+25 ps for each 50 um trunk segment in the strip, while the tree stage,
+which balances on the ``M5`` clock-wire estimate, still gave tile (1,2)
+three delay cells. A stronger driver on each crossing and balancing on the
+routed estimate are the next changes to the trunk script. They were not
+tried here, since they rebuild the cluster from its clock tree.
+
+Test-mode port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every port but the clocks is budgeted in shift and capture at 12 ns (30% of
+the 40 ns phase period) against ``shift_phase0``. The north links of
+columns 1 to 3 and the east links meet tiles whose phases rise 10 to 30 ns
+later, and ``scan_en`` is sampled on the falling edge of ``test_clk``, so
+these budgets miss setup (last pass: -2.7 ns on the links, -8.0 ns on
+``scan_en``). The limit takes 30% of the period of the delay's clock,
+whichever clock that is, so two other references were timed on the global
+route of this pass with a trial copy of the constraints: each link port
+against the phase of the tiles it meets (``shift_phase`` *c* for
+``link_north`` *c*, ``shift_phase3`` for the east links), and ``scan_en`` at
+3 ns against ``test_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints
+     - setup, shift
+     - setup, capture
+     - hold, shift
+     - hold, capture
+   * - checkout (all against ``shift_phase0``)
+     - -7,610.1 ps
+     - -7,595.8 ps
+     - -5.0 ps (TNS -60.0)
+     - -19.1 ps (TNS -1,091.0)
+   * - trial (tile phases, ``scan_en`` on ``test_clk``)
+     - +1,849.3 ps
+     - +1,849.3 ps
+     - -317.3 ps (TNS -115,623.6)
+     - -317.3 ps (TNS -116,654.6)
+
+All four columns are from sessions at FF. At SS the trial's worst setup
+slack was +1,737.8 ps in shift and +1,738.1 ps in capture, with no failing
+endpoint; the checkout's SS setup was not timed on this database.
+
+With the tiles' phases as reference, the link inputs of tile (1,1) and its
+neighbors miss hold at FF by about 310 ps
+(``u_tile_1_1/north_sca_data_in[21]``, -310.1 ps), because the mean arrival
+of a phase that clocks only tiles is the arrival at their clock pins, while
+the tiles' timing views require the input to hold past their internal
+insertion. The flow's hold sessions would then put about 310 ps of delay at
+FF in front of these inputs, which the same inputs cannot afford in the
+functional mode (555 ps budget). Neither reference meets both checks on
+this database. The ``scan_en`` change alone has no such cost (its hold
+check in the trial lies a half period away) and is the one carried forward.

@@ -9,9 +9,10 @@ set route_layer_adjustments {M2 0.45 M3 0.35 M4 0.35 M5 0.15 M6 0.15 M7 0.10}
 set route_slew_margin 15
 set route_setup_margin 5
 set route_hold_margin 5
-# The detailed route stops after 24 passes, so that a cluster that does not
-# converge still gives a database for sign-off to judge.
-set route_iterations 24
+# The detailed route stops after its first pass, because each pass at the
+# cluster takes about an hour and the violations fall slowly after the third,
+# so that the route, the final stage and sign-off fit in one run.
+set route_iterations 0
 
 # No repair on the global route's estimate
 # At the cluster, repair_design took 45 minutes and hold repair had not

@@ -68,8 +68,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set candidates {}
   foreach path_end $paths {
     foreach pin [[$path_end path] pins] {
-      set inst [get_cells -quiet -of_objects $pin]
-      if {$inst ne ""} {
+      foreach inst [get_cells -quiet -of_objects $pin] {
         dict set candidates [get_full_name $inst] $inst
       }
     }

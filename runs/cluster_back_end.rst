@@ -554,3 +554,38 @@ FF in front of these inputs, which the same inputs cannot afford in the
 functional mode (555 ps budget). Neither reference meets both checks on
 this database. The ``scan_en`` change alone has no such cost (its hold
 check in the trial lies a half period away) and is the one carried forward.
+
+Route of one pass, final stage and ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route ran again (6 minutes, the same figures: no overflow, -238.3
+ps setup and -13.2 ps hold), and the detailed route ended after its one
+pass in 81 minutes with 40,221 violations, the same count as the first pass
+of the stopped route:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 40221.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    739      0    617      0    176      0     27      0
+   EOL                  0   1721      0    295      0    263      0     49      0     28      0      4
+   Metal Spacing      425    874      0   2116      0   1193      0    305      0    157      0     12
+   Recheck             24   6054      0   4147      0   1455      0    420      0    142      0     15
+   Short                0   3163    119    748     36    949     74    478     37    440     16      3
+   eolKeepOut           0  10224      0    988      0   1330      0    249      0     97      0     12
+
+Most of them are on ``M2`` (22,036 of 40,221), the lowest layer that the
+router uses, from which the cell pins are reached. Where they lie was not
+read. The global route left ``M7`` at 1.6% of its capacity and ``M5`` at
+15%, against 31 to 42% on ``M2`` to ``M4``.
+
+The final stage's timing on the extracted parasitics (flow mode, SS) read
+-59.0 ps of setup and -128.1 ps of hold. The Vt-swap ECO stopped on its
+first run at a path pin that belongs to two cells (``STA-2204``), and was
+fixed to take both. Its own session then read -237.6 ps before the swap,
+swapped 3,201 cells in three rounds (2,319, 787 and 95) and read
+-6,234.5 ps after it. Neither figure agrees with the final stage's, and the
+swaps change no clock-defining cell (the divider and column multiplexer
+buffers keep their flavour), so the ECO session's timing is in doubt and
+the cause was not found in this run. ``signoff``'s timing, read on the
+swapped database, is the figure that stands.

@@ -63,6 +63,11 @@ falling edge of ``test_clk`` that follows the rise of ``shift_phase3``, and it
 takes effect for all four tile columns at that point. The scan chain and
 phase map is a hand-off view of the block.
 
+In shift and capture the registers behind the AXI4 master, the AXI4-Lite
+slave and the link outputs hold scan data, so those outputs toggle with the
+shift and never follow their protocols. Hold the interconnect and the
+neighbors off them until ``test_mode`` has fallen and a reset has followed.
+
 The other ports are timed in shift and capture against ``shift_phase0``,
 with 30% of the 40 ns phase period outside the block. The north links of
 columns 1 to 3 and the east links meet tiles whose phases rise 10 to 30 ns

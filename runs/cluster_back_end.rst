@@ -589,3 +589,98 @@ swaps change no clock-defining cell (the divider and column multiplexer
 buffers keep their flavour), so the ECO session's timing is in doubt and
 the cause was not found in this run. ``signoff``'s timing, read on the
 swapped database, is the figure that stands.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make signoff-cluster SIGNOFF_FLAGS=--record`` ran ``signoff run
+signoff/rdc_cluster.toml -j 8 --record`` on the swapped database, and the
+cluster's own checks ran beside it with the commands of ``make
+checks-cluster`` and ``make checks-flat``, started by hand so that a second
+make would not walk the same stages. The tool's lines for the checks that
+failed:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 7 items passed, 208 s
+           fail constant_output: 28 constant outputs not listed under [[allow]] what = "constant_output": m_axi_araddr[0], ...
+           fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": s_axil_araddr[0], s_axil_araddr[1], s_axil_awaddr[0], s_axil_awaddr[1]
+   FAIL  gatesim      23 of 24 items passed, 1835 s
+           fail final/test=scan: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR memory cycle 2244: WLAST 1 on beat 0 of a 2-beat burst (ID 4)
+   FAIL  equiv        4 of 6 items passed, 2620 s
+           fail registers: 27015 of 27036 registers' next states differ from the synthesised netlist
+           fail macros: 64 of 2968 macro inputs differ from the synthesised netlist: u_tile_1_3/scan_in[0], ...
+   FAIL  electrical   1 of 19 items passed, 3210 s
+           fail slew/func/SS: 1551 pins over; worst _130648_/Y 0.8586 ns (at most 0.32), _138770_/A 0.6775 ns (at most 0.32)
+   FAIL  slack        21 of 45 items passed, 3236 s
+           fail setup/func/SS: -0.23151 ns (at least 0), u_tile_0_1/south_sca_valid_out to u_memory_system.g_port[1].u_port.u_scalar_store.g_word[7].u_gate.u_gate/ENA; 147 of 57682 endpoints miss, by 6.344 ns in all
+           fail hold/func/FF: -0.025679 ns (at least 0), link_north0_sca_data_in[24] to u_tile_1_0/north_sca_data_in[24]; 857 of 57682 endpoints miss, by 6.565 ns in all
+           fail output_setup/shift/SS: -2.2757 ns (at least 0), u_tile_1_3/north_vec_valid_out to link_north3_vec_valid_out; 237 of 1070 endpoints miss, by 511.6 ns in all
+           fail setup/shift/SS: -8.0101 ns (at least 0), scan_en to u_test_controller.scan_en_sampled$_SDFFE_NN0P_/D; 80 of 57687 endpoints miss, by 210.9 ns in all
+   FAIL  lvs          6 of 7 items passed, 3514 s
+           fail shorts: 2091 shorts: VDD to VSS to _000136_ to _000153_, ...
+
+The checks that passed by then were lock, design, placement, grid, bench,
+coverage, macros, crossings, power, parasitics, corners and ir (static, at
+the workload's power); size stays open on its earlier row.
+
+The failures fall into four groups:
+
+- The one-pass route. Its shorts and spacing misses give the ``lvs``
+  shorts, and with no repair after it the slew misses and the hold misses
+  at FF stand.
+- Timing that the placement already showed: the stream port 1 clock-gate
+  enables and the test-mode port budgets described above.
+- The bench. Its AXI4 memory model checks the protocol in every cycle, so
+  on the final netlist, where the chains shift data through the master's
+  output registers, the scan run reports 240 protocol errors, every one
+  between the entry to test mode (cycle 37) and the end of the shift
+  sequence (cycle 2499). The synthesized netlist has no chains and passes.
+  The bench already pauses its link checks in test mode, and the memory
+  model needs the same pause.
+- The sign-off configuration. The AXI4 master drives constant address bits
+  4:0, size and burst, since every burst is INCR of aligned 32-byte beats,
+  and the AXI4-Lite slave ignores address bits 1:0 of its 32-bit
+  registers, but neither is listed under ``[[allow]]``. The equivalence
+  check holds only ``scan_en`` at 0, while the scan flip-flops take
+  ``test_mode`` AND the sampled scan enable, so every scan register's next
+  state is free; ``test_mode`` must be held at 0 too, and the tiles'
+  ``scan_in`` pins named as rewired.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - ``check_floorplan``
+     - pass
+     - die 501.77 x 346.14 um, 72.6% of the core, 16 chains of 3,604 to 3,605
+   * - ``check_vt_mix``
+     - pass
+     - SLVT 9.0% of 355,824 logic cells with the eight tiles (12,025 of 134,128 in the cluster's own logic)
+   * - ``check_shift_ir``
+     - pass
+     - 0.477% on VDD and 0.534% on VSS in shift with the tiles' share, 30 bumps a rail
+   * - four-state check
+     - pass
+     - no control output unknown after reset
+   * - ``check_clock_tree``
+     - fail
+     - SS: tile pins 369.8 to 477.2 ps, ``clk`` 744.9 ps flat, ``clk_ctrl`` 759.4 ps
+   * - ``check_flat_timing``
+     - fail
+     - func SS setup -238.4 ps, func FF hold -71.6 ps (TNS -117,621.1 ps), shift and capture setup -8.0 ns
+   * - shift simulation
+     - fail
+     - 57,937 bits at ``scan_out`` with no mismatch, 8 of the 16 output registers wrong at the probe after 3,613 cycles
+
+The shift simulation's stream check, which the plan asks for, passes on
+every chain. Its probe of the register states after 3,613 cycles finds
+the ``scan_out`` output register (position 3604) of chains 6 to 12 and 14
+holding the opposite of the expected bit, while the same chains' streams
+match bit for bit. Where the probe's expectation and the netlist part was
+not found in this run.

@@ -231,3 +231,13 @@ the placement report, or of the routing stage where the row says so.
      - not routed in detail
      - 501.768 x 346.14 um, strip 100.20 um
      - ``43f9cd4``, tile clock pin buffers and 50 um trunk repeaters; 32,068 hold buffers, 18,341 of them in capture at FF (see the cluster back-end record)
+   * - 22
+     - cluster
+     - GDS, full ``signoff`` run: SIGNOFF FAIL
+     - -231.5 (sign-off, func at SS)
+     - -6,344 (147 endpoints, sign-off, func at SS)
+     - -25.7 (sign-off, func at FF, 857 endpoints)
+     - 0 (global route)
+     - 40,221 (router, one pass); 2,091 shorts in sign-off ``lvs``
+     - 501.768 x 346.14 um, 72.6% of the core without fill
+     - ``7a4c103`` to ``61b2218``, stages through the tree from run 21; detailed route of one pass, 3,201 Vt swaps (see the cluster back-end record)

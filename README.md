@@ -13,38 +13,38 @@ BF16 compute unit with FP32 accumulation and a memory unit of eight
 
 The tile is signed off: a full `signoff` run on the tile that `make
 signoff` built from an empty build folder ended in SIGNOFF PASS. The
-cluster is not signed off. Its clock tree, hold repair in every mode and
-corner, and global route are done on that tile; its detailed routing was
-stopped in its third pass (`runs/cluster_back_end.rst`), so it has no GDS
-and no `signoff` run yet.
+cluster is not signed off. It is routed to GDS with a detailed route of one
+pass, which leaves 40,221 router violations, and its full `signoff` run
+(run 22 in `runs/runs.rst`) lists every miss in `signoff/pending`.
 The RTL is frozen. The table gives the targets of the specification
 against what has been measured, each with the run that measured it.
 
 ## Targets and results
 
-Tile figures are from the third pass (`runs/tile_back_end.rst`), cluster
-figures from its third pass (`runs/cluster_back_end.rst`), both built by
-`make signoff` from an empty build folder.
+Tile figures are from the third pass (`runs/tile_back_end.rst`), built by
+`make signoff` from an empty build folder. Cluster figures are from its
+fourth pass (`runs/cluster_back_end.rst`), built by `make` from the stages of
+its third.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +16.3 ps (func, SS), hold +9.6 ps (FF) | `runs/tile_back_end.rst` |
-| core clock at SS, cluster | 1,111 ps | -197.4 ps after the clock tree and its repair, -238.3 ps at global route (no repair), 408 failing endpoints with placement parasitics; not routed in detail | `runs/cluster_back_end.rst` |
+| core clock at SS, cluster | 1,111 ps | `signoff` slack passes 21 of 45 items: func setup -231.5 ps at SS (147 endpoints), func hold -25.7 ps at FF (857 endpoints); shift setup -8.0 ns at `scan_en` and -2.3 ns at link outputs | `runs/cluster_back_end.rst` |
 | sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.785 of 8 lane operations per cycle (97.3%), `LANES` = 1 | `signoff` bench, `runs/bench_and_mutants.rst` |
 | tile size | about 28,000 cells, 8 SRAMs | 25,394 cells after synthesis, 27,712 placed | `signoff` size |
 | shared logic size | about 16,000 cells | 84,851 logic cells after synthesis | `signoff` size; listed in `signoff/pending` |
 | tile outline | near-square, aspect <= 1.3, 52% | 113.94 um square, 52.2% | `signoff` placement, `check_floorplan` |
 | cluster outline | two rows of four tiles above a strip, channels <= 12 um | 501.768 x 346.14 um (173,682 um2), strip 100.20 um, channels 10 um | cluster floorplan |
-| SLVT share | at most 32% of cells | tile 9.1% routed; shared logic 9.8% after synthesis | `check_vt_mix`, synthesis report |
-| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 246.5 ps at SS; cluster (placement parasitics, SS): tile pins 360.1 to 382.6 ps, `clk` registers 578.7 ps mean | `check_clock_tree`, `runs/cluster_back_end.rst` |
-| static IR drop | 3% per rail in shift; the tile's share 0.4% | tile 0.074% (VDD) and 0.070% (VSS) in shift, 0.37% at the workload | `check_shift_ir`, `signoff` ir |
+| SLVT share | at most 32% of cells | tile 9.1% routed; cluster with its tiles 9.0% routed | `check_vt_mix`, synthesis report |
+| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 246.5 ps at SS; cluster at SS: tile pins 369.8 to 477.2 ps, `clk` 744.9 ps flat, `clk_ctrl` 759.4 ps | `check_clock_tree` |
+| static IR drop | 3% per rail in shift; the tile's share 0.4% | tile 0.074% (VDD) and 0.070% (VSS) in shift, 0.37% at the workload; cluster in shift 0.477% (VDD) and 0.534% (VSS) with the tiles' share | `check_shift_ir`, `signoff` ir |
 | static IR drop, cluster share | 2.0% at the workload's power | grid-only 1.22% (VDD), 1.24% (VSS) at the estimated current | `runs/cluster_grid_drop.rst` |
 | scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 452 lockup latches where chains change clock | `stitch_scan`, `check_floorplan` |
-| shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster not run | `tests/scan/run_scan.py` |
+| shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster: 57,937 bits match at `scan_out`, 8 output registers differ at the mid-run probe | `tests/scan/run_scan.py` |
 | four-state reset check | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, in CI | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 caught | tile 30 and 20, cluster 27 and 19 | `runs/bench_and_mutants.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); cluster: not run | `signoff run signoff/rdc_tile.toml --record`, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); cluster: SIGNOFF_CLUSTER | `signoff run --record`, `runs/signoff.csv` |
 
 ## Documents
 
@@ -87,30 +87,36 @@ line and branch coverage at both levels beside the bench and the mutants.
 
 ## Open
 
-- The cluster is not signed off and has no final database, GDS or
-  `signoff` run. Its detailed routing (14 threads, from a global route with
-  no overflow) left 40,152 violations after a first pass of 61 minutes and
-  5,135 after a second of 87, and was stopped in its third
-  (`runs/cluster_back_end.rst`). Routing, the final stage and `signoff` at
-  the cluster take about five to six hours at that pace.
-- Cluster setup at SS: -197.4 ps after the tree and -238.3 ps at global
-  route, where the repair is off because it ran for over 85 minutes on the
-  cluster. The misses are link inputs of the upper tiles, slowed by hold
-  buffers that the repair at FF put there, and two clock-gate enables in
-  stream port 1 fed from tile (0, 1) through long wires.
-- The upper tiles clock late at FF, because the trunk's wire across a lower
-  tile does not speed up there. Tile pin buffers and 50 um trunk repeaters
-  halved the functional hold buffers at FF; balancing the upper tiles at FF
-  too was not tried.
-- The cluster's tree misses the plan's split: tile pins at 360 to 383 ps
-  against 270, since the shared logic's own tree takes about 580 ps.
-- The hold session in capture at FF adds 18,341 buffers, most of the
-  32,068 that the cluster's hold repairs add.
-- In shift and capture, ports that meet tiles on `shift_phase1` to
-  `shift_phase3` cannot leave 30% of the 40 ns phase period outside the
-  block, as the specification's limits ask against `shift_phase0`, and
-  `scan_en`, budgeted the same way, misses its sampling edge on `test_clk`
-  by 8 ns; budgeting it against `test_clk` is the intended fix.
+Every miss of the cluster's `signoff` run and own checks stands in
+`signoff/pending` with its figure. The causes, in the order of the work
+they need:
+
+- The detailed route ends after one pass (81 minutes on 14 threads), since
+  each later pass took about an hour and the violations fell only to 3,128
+  after three. The 40,221 router violations give the layout's shorts
+  (2,091 in `signoff` lvs) and spacing misses. Most are on `M2`, while the
+  global route leaves `M7` at 1.6% and `M5` at 15% of their capacity.
+- No repair runs after the cluster's route: 1,551 pins over the slew limit
+  at SS, and hold at FF -25.7 ps in `signoff` (-71.6 ps flat, where the
+  tiles' own paths count too).
+- Cluster setup at SS: -231.5 ps at the clock-gate enables of stream port 1,
+  fed from tile (0,1) over long wires, and link inputs of the upper tiles
+  behind hold buffers.
+- The upper tiles clock 65 to 85 ps after the lower ones with routed wires,
+  because a `BUFx4f` drives each trunk net across a lower tile, and the
+  tree misses the plan's split (tile pins up to 477 ps against 270, `clk`
+  745 ps flat against 600, `clk_ctrl` 759 ps against 700).
+- Test-mode port budgets: `scan_en` is sampled on `test_clk` but budgeted
+  against `shift_phase0` (-8.0 ns), and ports that meet tiles on
+  `shift_phase1` to `shift_phase3` miss the 12 ns budget on `shift_phase0`
+  (-2.3 ns). Budgeting the links against their tiles' phases meets setup but
+  misses hold at FF by 310 ps on the same database.
+- The bench's AXI4 memory model checks the protocol in test mode, which
+  fails the gate-level scan run on the final netlist, and the sign-off
+  configuration misses `[[allow]]` entries for the AXI constants and
+  `test_mode` in `[[inserted]]`, which fail structure and equivalence.
+- The cluster's shift simulation flushes every chain, but its mid-run probe
+  of the 16 `scan_out` output registers disagrees on 8.
 - The shared logic is 84,851 logic cells against the 48,000 that the locked
   size allows, because of the storage the specification requires.
 - Four cluster mutants survive (13, 24, 26, 93), each analysed in

@@ -684,3 +684,11 @@ the ``scan_out`` output register (position 3604) of chains 6 to 12 and 14
 holding the opposite of the expected bit, while the same chains' streams
 match bit for bit. Where the probe's expectation and the netlist part was
 not found in this run.
+
+.. image:: rdc_cluster_routed.png
+
+The picture of the routed cluster is drawn by ``scripts/layout_image.py``
+from the final DEF of this pass: tiles in grey, cell rows in blue, and the
+``M6`` and ``M7`` shapes in yellow, which over the strip are mostly signal
+wires of the one-pass route. They cover the strip but for its west and
+east ends.

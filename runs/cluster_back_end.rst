@@ -692,3 +692,24 @@ from the final DEF of this pass: tiles in grey, cell rows in blue, and the
 ``M6`` and ``M7`` shapes in yellow, which over the strip are mostly signal
 wires of the one-pass route. They cover the strip but for its west and
 east ends.
+
+Configuration fixes after the run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 28 constant outputs and 4 unread inputs are now listed under
+``[[allow]]`` with their reasons, and ``[[inserted]]`` holds ``test_mode`` at 0
+beside ``scan_en``. ``signoff run signoff/rdc_cluster.toml --only
+structure,equiv -j 2`` in a folder of its own then gave:
+
+.. code-block:: text
+
+   FAIL  structure    7 of 8 items passed, 116 s
+           fail pending/*: nothing fails under the pending row rdc_cluster:structure: remove the row
+           note: constant outputs that are listed: 28
+           note: unread inputs that are listed: 4
+   OPEN  equiv        0 of 1 items passed, 65 s
+           error run: [[inserted]] ports: u_tile_*/scan_in* matches no port of the final netlist
+
+so the structure row was removed. ``[[inserted]]`` names only ports of the
+level, so the tiles' ``scan_in`` pins, which the stitching rewires, cannot
+be listed there, and that try was taken out again.

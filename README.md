@@ -112,9 +112,10 @@ they need:
   (-2.3 ns). Budgeting the links against their tiles' phases meets setup but
   misses hold at FF by 310 ps on the same database.
 - The bench's AXI4 memory model checks the protocol in test mode, which
-  fails the gate-level scan run on the final netlist, and the sign-off
-  configuration misses `[[allow]]` entries for the AXI constants and
-  `test_mode` in `[[inserted]]`, which fail structure and equivalence.
+  fails the gate-level scan run on the final netlist. Equivalence failed
+  because `[[inserted]]` held only `scan_en`; it now holds `test_mode` too,
+  and the tiles' rewired `scan_in` pins remain, since `[[inserted]]` names
+  only the level's own ports.
 - The cluster's shift simulation flushes every chain, but its mid-run probe
   of the 16 `scan_out` output registers disagrees on 8.
 - The shared logic is 84,851 logic cells against the 48,000 that the locked

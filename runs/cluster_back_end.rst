@@ -713,3 +713,17 @@ structure,equiv -j 2`` in a folder of its own then gave:
 so the structure row was removed. ``[[inserted]]`` names only ports of the
 level, so the tiles' ``scan_in`` pins, which the stitching rewires, cannot
 be listed there, and that try was taken out again.
+
+With ``test_mode`` held and the tile pins taken out of ``ports``, a rerun of
+``--only equiv`` passed 5 of 6 items, every register included:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 655 s
+           fail macros: 64 of 2968 macro inputs differ from the synthesised netlist: u_tile_1_3/scan_in[0], ...
+           note: compared only with scan_en = 0, test_mode = 0
+
+The ``rtl`` check, which compares the RTL with the final netlist, failed in
+run 22 for the same free scan enable (26,610 of 26,917 registers) and on 5
+AXI4-Lite and AXI4 outputs, with 327 RTL registers that found no partner;
+it was not run again.

@@ -113,9 +113,12 @@ they need:
   misses hold at FF by 310 ps on the same database.
 - The bench's AXI4 memory model checks the protocol in test mode, which
   fails the gate-level scan run on the final netlist. Equivalence failed
-  because `[[inserted]]` held only `scan_en`; it now holds `test_mode` too,
-  and the tiles' rewired `scan_in` pins remain, since `[[inserted]]` names
-  only the level's own ports.
+  because `[[inserted]]` held only `scan_en`. With `test_mode` held too, a
+  rerun passes every item but the tiles' `scan_in` pins, which the chains
+  are stitched into and which `[[inserted]]` cannot name, since it takes
+  only the level's own ports. That item stands as a `tool:` row in
+  `signoff/pending`, and the cluster's shift simulation, which drives those
+  pins through every chain, stands in for it.
 - The cluster's shift simulation flushes every chain, but its mid-run probe
   of the 16 `scan_out` output registers disagrees on 8.
 - The shared logic is 84,851 logic cells against the 48,000 that the locked

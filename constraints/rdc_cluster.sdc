@@ -124,5 +124,9 @@ if {$functional} {
   # captured or launched 10 to 30 ns after shift_phase0, so these budgets
   # leave them too little time.
   set shift [at_mean_arrival shift_phase0]
-  budget_ports $shift 12000 {m_axi_* link_* s_axil_* rst_n lite_rst_n test_mode scan_en scan_in* scan_out*}
+  budget_ports $shift 12000 {m_axi_* link_* s_axil_* rst_n lite_rst_n test_mode scan_in* scan_out*}
+
+  # scan_en is sampled on a falling edge of test_clk, so it is budgeted
+  # against that clock, at 30 percent of its period.
+  budget_ports [at_mean_arrival test_clk] 3000 {scan_en}
 }

@@ -68,8 +68,9 @@ slave and the link outputs hold scan data, so those outputs toggle with the
 shift and never follow their protocols. Hold the interconnect and the
 neighbors off them until ``test_mode`` has fallen and a reset has followed.
 
-The other ports are timed in shift and capture against ``shift_phase0``,
-with 30% of the 40 ns phase period outside the block. The north links of
+``scan_en`` is timed in shift and capture against ``test_clk``, with 30% of
+its period outside the block. The other ports are timed against
+``shift_phase0``, with 30% of the 40 ns phase period outside the block. The north links of
 columns 1 to 3 and the east links meet tiles whose phases rise 10 to 30 ns
 after ``shift_phase0``, so they cannot leave that much time outside. Hold
 those inputs steady for the whole test cycle, and sample those outputs only

@@ -727,3 +727,25 @@ The ``rtl`` check, which compares the RTL with the final netlist, failed in
 run 22 for the same free scan enable (26,610 of 26,917 registers) and on 5
 AXI4-Lite and AXI4 outputs, with 327 RTL registers that found no partner;
 it was not run again.
+
+Run stopped before DRC ended
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``signoff`` run was stopped after 98 minutes, at the time limit of the
+session, while ``drc`` had finished 152 of its 357 windows and the timing
+audits of func, shift and capture were still running. So drc, routing,
+clocks, sdc, constrained, exceptions, levels, goals, faults and record have
+no verdict from this run, and ``runs/signoff.csv`` has no cluster figures.
+The finished windows hold 177,126 marker items (windows overlap, so some
+are counted twice). The most frequent rules are via enclosures of the
+supply grid's layers (``V7.M8.AUX.2`` 44,268, ``V5.M6.AUX.2`` 41,470,
+``V4.M5.AUX.2`` 24,602, ``V6.M7.AUX.2`` 16,997), which the tile's grid does
+not break, and then ``V2.M3.AUX.2`` (12,326), ``LIG.S.4-5`` (12,199) and
+``M4.S.5`` (5,992). These counts come from reading the windows' marker files
+and are not a verdict of the tool.
+
+After the run, ``scan_en`` is budgeted in the test modes at 3 ns against
+``test_clk`` (30% of its period), the sampling clock, in place of 12 ns
+against ``shift_phase0``. The trial above timed it with no failing
+endpoint. The change reruns the cluster from its floorplan at the next
+build.

@@ -15,7 +15,9 @@ The tile is signed off: a full `signoff` run on the tile that `make
 signoff` built from an empty build folder ended in SIGNOFF PASS. The
 cluster is not signed off. It is routed to GDS with a detailed route of one
 pass, which leaves 40,221 router violations, and its full `signoff` run
-(run 22 in `runs/runs.rst`) lists every miss in `signoff/pending`.
+(run 22 in `runs/runs.rst`) lists every miss it reached in
+`signoff/pending`. That run was stopped before its DRC ended, so DRC,
+routing and the timing audits have no verdict yet.
 The RTL is frozen. The table gives the targets of the specification
 against what has been measured, each with the run that measured it.
 
@@ -44,7 +46,7 @@ its third.
 | four-state reset check | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, in CI | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 caught | tile 30 and 20, cluster 27 and 19 | `runs/bench_and_mutants.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); cluster: full run on the routed cluster, 7 checks failed (run 22), misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); cluster: run 22 on the routed cluster, stopped before its DRC ended; 7 checks failed, misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
 
 ## Documents
 
@@ -106,8 +108,9 @@ they need:
   because a `BUFx4f` drives each trunk net across a lower tile, and the
   tree misses the plan's split (tile pins up to 477 ps against 270, `clk`
   745 ps flat against 600, `clk_ctrl` 759 ps against 700).
-- Test-mode port budgets: `scan_en` is sampled on `test_clk` but budgeted
-  against `shift_phase0` (-8.0 ns), and ports that meet tiles on
+- Test-mode port budgets: `scan_en` is sampled on `test_clk` but was
+  budgeted against `shift_phase0` (-8.0 ns in run 22; now budgeted against
+  `test_clk`, for the next build), and ports that meet tiles on
   `shift_phase1` to `shift_phase3` miss the 12 ns budget on `shift_phase0`
   (-2.3 ns). Budgeting the links against their tiles' phases meets setup but
   misses hold at FF by 310 ps on the same database.

@@ -731,8 +731,7 @@ it was not run again.
 Run stopped before DRC ended
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``signoff`` run was stopped after 98 minutes, at the time limit of the
-session, while ``drc`` had finished 152 of its 357 windows and the timing
+The ``signoff`` run was stopped after 98 minutes, for lack of time, while ``drc`` had finished 152 of its 357 windows and the timing
 audits of func, shift and capture were still running. So drc, routing,
 clocks, sdc, constrained, exceptions, levels, goals, faults and record have
 no verdict from this run, and ``runs/signoff.csv`` has no cluster figures.

@@ -3,6 +3,7 @@
 module rdc_axi_memory (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_mode,
 
   input  logic [3:0]   awid,
   input  logic [39:0]  awaddr,
@@ -135,6 +136,9 @@ module rdc_axi_memory (
   logic [3:0]   bid_q = '0;
   logic [1:0]   bresp_q = '0;
   logic         bvalid_q = 0;
+
+  // Pause from test mode to the next reset after it
+  bit paused = 0;
 
   // Print every handshake with +trace_axi
   bit trace = 0;
@@ -295,6 +299,23 @@ module rdc_axi_memory (
       wready_q <= 0;
       rvalid_q <= 0;
       rlast_q <= 0;
+      bvalid_q <= 0;
+      ar_waiting = 0;
+      aw_waiting = 0;
+      w_waiting = 0;
+
+      // Resume only on a reset that test mode has left, because shifting may load any value into the master
+      if (paused && !test_mode) $display("memory cycle %0d: reset after test mode, checks resume when it ends", cycle);
+      paused = test_mode;
+    end else if (test_mode || paused) begin
+
+      // Answer nothing and check nothing until then
+      if (!paused) $display("memory cycle %0d: paused in test mode until the next reset", cycle);
+      paused = 1;
+      arready_q <= 0;
+      awready_q <= 0;
+      wready_q <= 0;
+      rvalid_q <= 0;
       bvalid_q <= 0;
       ar_waiting = 0;
       aw_waiting = 0;

@@ -571,6 +571,7 @@ module rdc_cluster_tb;
   rdc_axi_memory memory (
     .clk(clk),
     .reset(memory_reset),
+    .test_mode(test_mode),
     .awid(m_axi_awid),
     .awaddr(m_axi_awaddr),
     .awlen(m_axi_awlen),

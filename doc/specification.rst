@@ -651,6 +651,11 @@ tiles (*r*, 0) to (*r*, 3), and ends on an output register beside
 ``scan_out[j]`` on ``shift_phase0``. The output register takes the bit that
 tile (*r*, 3)'s lockup latch passes at the falling edge, so the hop across the
 die has half a cycle and the port is driven from a register in every mode.
+Because ``shift_phase0`` rises while ``shift_phase3`` is still high, that
+latch passes each bit after the output register has clocked, so the bit
+reaches the output register one shift cycle later than a hop between two
+registers would. A tester must count this cycle in each cluster chain's
+shift depth.
 Where a shared segment passes between ``clk`` and ``clk_ctrl`` registers,
 and where a segment ends on a ``clk_ctrl`` register ahead of the tiles, a
 ``DLLx1`` lockup latch on the first clock holds the bit for half a cycle,

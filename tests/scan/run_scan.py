@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import math
 import os
 import random
 import re
@@ -18,6 +19,15 @@ FLAVOURS = ["LVT", "RVT", "SLVT"]
 
 # Extra cycles beyond the longest chain, so every register holds a pattern bit
 MARGIN = 8
+
+# Shift cycle timing in test_clk edges, 10 ns apart
+# shift_phaseN rises at edge N and any other clock at edge 0, each high for two
+# edges. The testbench changes scan_in between shift cycles and strobes 3 ns
+# after the fourth test_clk rise (cluster) or 10 ns after the clk rise (tile).
+EDGES = 4
+HIGH = 2
+INPUT_EDGE = -0.5
+STROBE = {"rdc_cluster": 3.3, "rdc_tile": 1.0}
 
 started = time.time()
 
@@ -90,6 +100,44 @@ def read_map(path):
         for row in csv.DictReader(line for line in handle if not line.startswith("#")):
             chains.setdefault(int(row["chain"]), []).append(row)
     return [chains[chain] for chain in sorted(chains)]
+
+
+# Return the edge at which a shift clock rises
+def rise(clock):
+    match = re.fullmatch(r"shift_phase(\d)", clock)
+    return int(match.group(1)) if match else 0
+
+
+# Follow the bit down a chain, giving each element's depth in shift cycles from
+# scan_in and the edge at which its output takes the bit
+def chain_timing(rows):
+    depth = 0
+    edge = INPUT_EDGE
+    first = True
+    timing = []
+    for row in rows:
+        if row["kind"] == "register":
+            hop = math.floor((edge - rise(row["shift_clock"])) / EDGES) + 1
+            if hop < 1 and not first:
+                finish(False, f"chain {row['chain']} position {row['position']} ({row['instance']}) takes its bit "
+                              f"in the shift cycle that launched it, a phase crossing without a lockup latch")
+            depth += hop
+            edge = rise(row["shift_clock"])
+            first = False
+        elif row["kind"] == "lockup":
+            # A bit that reaches a closed latch waits for its clock's falling
+            # edge. Behind shift_phase3 that comes after the next shift_phase0
+            # rise, so the latch then holds the bit for a whole shift cycle.
+            since_rise = (edge - rise(row["shift_clock"])) % EDGES
+            if since_rise < HIGH:
+                edge += HIGH - since_rise
+        timing.append((depth, edge))
+    return timing
+
+
+# Return how many shift cycles old the bit is that an element shows at the strobe
+def age_at_strobe(level, depth, edge):
+    return depth - math.floor((STROBE[level] - edge) / EDGES)
 
 
 # Return the ports of a netlist's module, in order, with their directions and widths
@@ -174,10 +222,18 @@ def main():
     if port_widths.get("scan_in") != len(chains) or port_widths.get("scan_out") != len(chains):
         finish(False, f"the map has {len(chains)} chains and {level} has {port_widths.get('scan_in')} scan inputs")
 
+    # Depth of every chain, up to the element that drives scan_out
+    timings = [chain_timing(rows) for rows in chains]
+    latencies = []
+    for rows, timing in zip(chains, timings):
+        last = max(position for position, row in enumerate(rows) if row["kind"] in ("register", "lockup"))
+        latencies.append(age_at_strobe(level, *timing[last]))
+    say(f"shift depth {min(latencies)} to {max(latencies)} cycles from scan_in to scan_out")
+
     # Pattern and the expected register states
     # Each register is probed on its output pin; a scan flip-flop inverts, a latch does not.
-    fill = max(lengths) + MARGIN
-    cycles = fill + max(lengths) + MARGIN
+    fill = max(latencies) + MARGIN
+    cycles = fill + max(latencies) + MARGIN
     generator = random.Random(arguments.seed)
     pattern = [[generator.getrandbits(1) for _ in chains] for _ in range(cycles)]
     probes = []
@@ -185,11 +241,11 @@ def main():
     for chain, rows in enumerate(chains):
         parity = 0
         index = 0
-        for row in rows:
+        for row, (depth, edge) in zip(rows, timings[chain]):
             inverted = int(row["inverted"])
             if row["kind"] == "register":
                 inverting_cell = 1 if re.match(r"SDF", row["cell"]) else 0
-                bit = pattern[fill - 1 - index][chain] ^ parity ^ inverting_cell
+                bit = pattern[fill - 1 - age_at_strobe(level, depth, edge)][chain] ^ parity ^ inverting_cell
                 if index % arguments.probe_every == 0 or index == lengths[chain] - 1:
                     probes.append((chain, index, row["instance"], bit))
                 index += 1
@@ -208,7 +264,7 @@ def main():
                      f"localparam int PROBES = {len(probes)};\n"
                      f"localparam int FILL_CYCLES = {fill};\n"
                      f"localparam int CYCLES = {cycles};\n"
-                     f"localparam int LATENCY [CHAINS] = '{{{', '.join(str(length) for length in lengths)}}};\n"
+                     f"localparam int LATENCY [CHAINS] = '{{{', '.join(str(latency) for latency in latencies)}}};\n"
                      f"localparam bit PARITY [CHAINS] = '{{{', '.join(str(parity) for parity in parities)}}};\n")
     driven = {"clk": "clk", "reset": "reset", "test_clk": "test_clk", "test_mode": "test_mode", "rst_n": "rst_n",
               "scan_en": "scan_en", "scan_in": "scan_in", "scan_out": "scan_out"}

@@ -44,10 +44,10 @@ names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awa
 reason = "the AXI4-Lite registers are 32 bits wide and decoded by word, so the byte offset is not read"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "rdc_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched after placement; the flip-flops take test_mode AND the sampled scan_en as their scan enable, so the functional mode holds test_mode at 0 as well"
+reason = "scan chains and lockup latches are stitched after placement; the flip-flops take test_mode AND the sampled scan_en as their scan enable, so the functional mode holds test_mode at 0 as well; the tiles' scan_in pins, tied low in the RTL, carry the stitched chains, which the tiles ignore in the functional mode"
 
 [[coverage.exclude]]
 module = "rdc_result_queue"

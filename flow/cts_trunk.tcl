@@ -124,6 +124,9 @@ proc mean_latencies {corner} {
   }
   set mean_pin [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
   set mean_register [expr {1e12 * [tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  if {[info exists ::route_offsets]} {
+    set mean_register [expr {$mean_register + [dict get $::route_offsets registers]}]
+  }
   return [list $mean_pin $mean_register [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
 }
 
@@ -139,6 +142,11 @@ proc tile_arrivals {corner} {
     set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
     dict for {clock times} [::clock_arrival::at_vertex $vertex rise] {
       dict set arrivals [$inst getName] [expr {1e12 * [dict get $times $corner]}]
+    }
+  }
+  if {[info exists ::route_offsets]} {
+    dict for {name arrival} $arrivals {
+      dict set arrivals $name [expr {$arrival + [dict get $::route_offsets $name]}]
     }
   }
   return $arrivals
@@ -162,14 +170,81 @@ proc delay_pin {iterm cell name count} {
   $iterm connect $net
 }
 
+# Give each trunk wire that crosses a tile a strong driver
+# No repeater can stand over a tile, and the repair drove each crossing to an
+# upper tile with a BUFx4f, which took 72 to 94 ps at SS on the global route.
+proc drive_crossings {} {
+  global tile_master cts_crossing_span cts_crossing_driver
+  set block [ord::get_db_block]
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    while {1} {
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set buffer [$driver getInst]
+      set box [$net getTermBBox]
+      set span [expr {([$box dx] + [$box dy]) / double([$block getDbUnitsPerMicron])}]
+      if {$span > $cts_crossing_span && [lsearch -exact $resized [$buffer getName]] < 0} {
+        $buffer swapMaster [[ord::get_db] findMaster $cts_crossing_driver]
+        lappend resized [$buffer getName]
+        puts [format "cts: %s drives %.1f um to %s, now %s" [$buffer getName] $span [$inst getName] $cts_crossing_driver]
+      }
+      set iterm [$buffer findITerm A]
+    }
+  }
+}
+
+# Measure how much later the clock arrives on a global route
+# The placement estimate takes each crossing straight over the lower tile,
+# while the global route takes it up a channel beside the tile, so the upper
+# tiles clocked 65 to 85 ps after the lower ones that the estimate had
+# balanced. The differences are added to the estimate for the balance.
+proc measure_route_offsets {corner} {
+  global signal_layers clock_layers cts_route_adjustments
+  set placed [tile_arrivals $corner]
+  set placed_registers [lindex [mean_latencies $corner] 1]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $cts_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set offsets [dict create registers [expr {[lindex [mean_latencies $corner] 1] - $placed_registers}]]
+  dict for {name arrival} [tile_arrivals $corner] {
+    dict set offsets $name [expr {$arrival - [dict get $placed $name]}]
+  }
+  dict for {name offset} $offsets {
+    puts [format "cts: %s %+.1f ps on the global route" $name $offset]
+  }
+  estimate_parasitics -placement
+  set ::route_offsets $offsets
+}
+
 # Delay the trunk until the latest tile's registers clock with the shared logic's
 # The tile's Liberty view leaves out its own tree, so cts_tile_latency stands
 # for it. Earlier tiles then get delay cells of their own in front of the pin.
 proc balance_trunk {} {
-  global cts_corners cts_tile_latency cts_delay_step cts_delay_limit cts_delay_cell trunk_buffer cts_trunk_wire_length
+  global cts_corners cts_tile_latency cts_delay_step cts_delay_limit cts_delay_cell trunk_buffer cts_trunk_wire_length cts_route_adjustments
   set corner [lindex $cts_corners 0]
   repair_clock_nets -max_wire_length $cts_trunk_wire_length
+
+  # Legalize the repeaters before the balance
+  # The repair spaces them along a straight line over the lower tiles, and
+  # legalizing then moves them to the tiles' edges, so the crossings are
+  # measured and driven where they will be routed.
+  detailed_placement
+  drive_crossings
   estimate_parasitics -placement
+  if {[info exists cts_route_adjustments]} {
+    measure_route_offsets $corner
+  }
   set delays 0
   while {1} {
     lassign [mean_latencies $corner] pin register first last

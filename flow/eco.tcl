@@ -6,6 +6,9 @@ set final_dir $build_dir/final
 
 read_db $final_dir/$top.odb
 load_corners $route_corners
+if {[info exists eco_mode]} {
+  set ::SIGNOFF_MODE $eco_mode
+}
 set ::clock_tree_built 1
 read_sdc $root_dir/constraints/$top.sdc
 foreach corner $route_corners {

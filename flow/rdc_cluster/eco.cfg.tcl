@@ -7,3 +7,8 @@ set eco_path_count 2000
 # The cluster's final timing loads SS alone, so the guard is wide enough to
 # keep the hold buffers that the repair at FF added.
 set eco_hold_guard 40
+
+# The swap times the functional mode alone. In the flow's mode, with the test
+# clocks defined beside the functional ones, the session read -6,234.5 ps of
+# setup slack after the swap in run 22, which sign-off's modes did not show.
+set eco_mode func

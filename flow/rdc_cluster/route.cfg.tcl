@@ -5,9 +5,7 @@ set route_corners {SS}
 set route_layer_adjustment 0.25
 # Lower layers are reserved more in the strip, where M2 to M4 were 38 to 40%
 # used and M5 and M7 15% and 2%, so that the global route moves long wires up.
-# M2 is reserved further, because 17,619 of the 29,700 markers in the report
-# of run 22's one-pass detailed route were on M2, nearly all in the strip.
-set route_layer_adjustments {M2 0.55 M3 0.40 M4 0.35 M5 0.15 M6 0.15 M7 0.10}
+set route_layer_adjustments {M2 0.45 M3 0.35 M4 0.35 M5 0.15 M6 0.15 M7 0.10}
 set route_slew_margin 15
 set route_setup_margin 5
 set route_hold_margin 5

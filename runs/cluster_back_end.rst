@@ -748,3 +748,74 @@ After the run, ``scan_en`` is budgeted in the test modes at 3 ns against
 against ``shift_phase0``. The trial above timed it with no failing
 endpoint. The change reruns the cluster from its floorplan at the next
 build.
+
+Complete sign-off run on the same database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rdc_cluster.toml -j 8 --record`` ran again on run
+22's swapped database, to its end this time (about 3 hours 40 minutes), with the
+constraints and sign-off configuration of the previous commit: ``scan_en``
+budgeted against ``test_clk``, the ``[[allow]]`` lists and ``test_mode``
+held for the comparisons. It was started directly, not through ``make
+signoff-cluster``, since the constraint change would have rebuilt the
+cluster first. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rdc_cluster (not signed off): 14 passed; failed: lvs, sdc, constrained, exceptions, goals, faults, record; open: gatesim, size, equiv, rtl, routing, drc, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt
+
+sdc, constrained, exceptions, goals, faults and record failed only on
+their "no verdict" rows in ``signoff/pending``, which nothing failed
+under, so they pass on this database and their rows are gone. The
+other lines of the tool:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 22 items passed, 11864 s
+           fail rule/M4.AUX.3: 480 of 'M4 may not bend' at (228.32, 2.42) in rdc_cluster, ...; stock blocks have none
+           fail rule/V6.S.1-2-3: 22 of 'Min. spacing between V6 : 45nm' at (226.80, 45.52) in rdc_cluster, ...; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+           note: the deck ran on 357 of the die's 1785 windows; --seed draws others
+           note: 276667 markers lie in 18 rules that stock blocks break too, and are not judged
+   OPEN  routing      4 of 43 items passed, 13113 s
+           fail shorts: 4142 shorts: net685 to net703 on M2 at 1.953 277.875 um, ...
+   OPEN  clocks       20 of 24 items passed, 9293 s
+           fail port_skew/func/SS/clk: 0.056785 ns (at most 0.05555), u_memory_system.g_port[0].u_port.u_sca_receiver.entries[2][15]$_DFFE_PP_/CLK at 0.6303, mean 0.5736; 2 of 694 port registers over
+           fail slew/func/TT: 76.19 ps (at most 60), u_memory_system.g_port[0].u_port.u_scalar_store.u_counter.run_start[21]$_DFF_P_/CLK; 96 of 27488 pins over
+   OPEN  slack        21 of 45 items passed, 3076 s
+           fail setup/shift/SS: -2.5947 ns (at least 0), link_north1_vec_data_in[6] to u_tile_1_1/north_vec_data_in[6]; 79 of 57687 endpoints miss, by 202.9 ns in all
+   OPEN  rtl          3 of 6 items passed, 3912 s
+           fail registers: 2332 of 27251 registers' next states differ from the RTL: u_memory_system.u_coalescer.waiting[1][0], ...
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail rdc_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+What the complete run adds to the stopped one:
+
+- DRC judges 1,894 markers in 19 rules, nearly all in the strip and of
+  the kind that the one-pass route leaves (bent ``M4`` to ``M6`` wires,
+  spacing on ``M4`` to ``M7``, via spacing on ``V3`` to ``V5``). The
+  supply-grid via enclosures that filled the stopped run's windows
+  (``V7.M8.AUX.2`` and the like) are among the 276,667 markers of rules
+  that stock blocks break too, which are not judged. One judged rule does
+  belong to the grid: 22 ``V6.S.1-2-3`` markers in the via arrays between
+  the ``M6`` and ``M7`` straps, whose cut pitch must widen at the next
+  floorplan.
+- The routing check counts 25,714 router violations and 4,142 shorts in
+  the database, the same one-pass route that gives lvs its 2,091 shorts.
+- With ``scan_en`` budgeted against ``test_clk``, the shift and capture
+  setup miss is no longer at ``scan_en`` (-8.0 ns before) but at the north
+  link inputs of tile (1,1) (-2.6 ns), against the 12 ns budget on
+  ``shift_phase0``.
+- The clocks check misses port skew by 1.2 ps at two stream port 0
+  receiver registers, and clock slew at TT (76.2 ps against 60) at 96
+  clock pins of stream port 0's scalar store, both on the shared tree.
+- rtl now holds ``test_mode`` too and fails on 2,332 registers instead of
+  26,610, while equiv, which compares the synthesized netlist with the
+  same final netlist, passes. The cause was not found in this run.
+- levels fails because the tile's GDS was streamed again when its final
+  stage reran after the tile's own sign-off run, and a GDS file carries the
+  time it was written, so the tile run no longer matches it. The tile's
+  sign-off run is repeated on the current GDS.
+
+The run wrote the cluster's 21 figures to ``runs/signoff.csv`` (setup
+slack -2.595 ns, hold slack -0.026 ns, die area 173,682 um2, power
+11.74 mW at the workload).

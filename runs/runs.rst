@@ -233,7 +233,7 @@ the placement report, or of the routing stage where the row says so.
      - ``43f9cd4``, tile clock pin buffers and 50 um trunk repeaters; 32,068 hold buffers, 18,341 of them in capture at FF (see the cluster back-end record)
    * - 22
      - cluster
-     - GDS, ``signoff`` run stopped before DRC ended, 7 checks failed
+     - GDS; first ``signoff`` run stopped before DRC ended; a second, complete run passed 14 checks, failed lvs, left 10 open and failed 6 only on stale pending rows
      - -231.5 (sign-off, func at SS)
      - -6,344 (147 endpoints, sign-off, func at SS)
      - -25.7 (sign-off, func at FF, 857 endpoints)

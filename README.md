@@ -14,10 +14,10 @@ BF16 compute unit with FP32 accumulation and a memory unit of eight
 The tile is signed off: a full `signoff` run on the tile that `make
 signoff` built from an empty build folder ended in SIGNOFF PASS. The
 cluster is not signed off. It is routed to GDS with a detailed route of one
-pass, which leaves 40,221 router violations, and its full `signoff` run
-(run 22 in `runs/runs.rst`) lists every miss it reached in
-`signoff/pending`. That run was stopped before its DRC ended, so DRC,
-routing and the timing audits have no verdict yet.
+pass, which leaves 40,221 router violations, and a full `signoff` run on it
+(run 22 in `runs/runs.rst`) ended in SIGNOFF FAIL: 14 checks pass, lvs
+fails on 2,091 shorts, and every other miss stands in `signoff/pending`
+with its figure.
 The RTL is frozen. The table gives the targets of the specification
 against what has been measured, each with the run that measured it.
 
@@ -31,10 +31,10 @@ its third.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +16.3 ps (func, SS), hold +9.6 ps (FF) | `runs/tile_back_end.rst` |
-| core clock at SS, cluster | 1,111 ps | `signoff` slack passes 21 of 45 items: func setup -231.5 ps at SS (147 endpoints), func hold -25.7 ps at FF (857 endpoints); shift setup -8.0 ns at `scan_en` and -2.3 ns at link outputs | `runs/cluster_back_end.rst` |
+| core clock at SS, cluster | 1,111 ps | `signoff` slack passes 21 of 45 items: func setup -231.5 ps at SS (147 endpoints), func hold -25.7 ps at FF (857 endpoints); shift setup -2.6 ns at link inputs and -2.3 ns at link outputs | `runs/cluster_back_end.rst` |
 | sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.785 of 8 lane operations per cycle (97.3%), `LANES` = 1 | `signoff` bench, `runs/bench_and_mutants.rst` |
 | tile size | about 28,000 cells, 8 SRAMs | 25,394 cells after synthesis, 27,712 placed | `signoff` size |
-| shared logic size | about 16,000 cells | 84,851 logic cells after synthesis | `signoff` size; listed in `signoff/pending` |
+| shared logic size | about 16,000 cells | 85,049 logic cells | `signoff` size; listed in `signoff/pending` |
 | tile outline | near-square, aspect <= 1.3, 52% | 113.94 um square, 52.2% | `signoff` placement, `check_floorplan` |
 | cluster outline | two rows of four tiles above a strip, channels <= 12 um | 501.768 x 346.14 um (173,682 um2), strip 100.20 um, channels 10 um | cluster floorplan |
 | SLVT share | at most 32% of cells | tile 9.1% routed; cluster with its tiles 9.0% routed | `check_vt_mix`, synthesis report |
@@ -42,11 +42,11 @@ its third.
 | static IR drop | 3% per rail in shift; the tile's share 0.4% | tile 0.074% (VDD) and 0.070% (VSS) in shift, 0.37% at the workload; cluster in shift 0.477% (VDD) and 0.534% (VSS) with the tiles' share | `check_shift_ir`, `signoff` ir |
 | static IR drop, cluster share | 2.0% at the workload's power | grid-only 1.22% (VDD), 1.24% (VSS) at the estimated current | `runs/cluster_grid_drop.rst` |
 | scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 452 lockup latches where chains change clock | `stitch_scan`, `check_floorplan` |
-| shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster: 57,937 bits match at `scan_out`, 8 output registers differ at the mid-run probe | `tests/scan/run_scan.py` |
+| shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster passes (57,937 bits at `scan_out`, 57,679 registers at the mid-run probe) | `tests/scan/run_scan.py` |
 | four-state reset check | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, in CI | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 caught | tile 30 and 20, cluster 27 and 19 | `runs/bench_and_mutants.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); cluster: run 22 on the routed cluster, stopped before its DRC ended; 7 checks failed, misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); cluster: run 22, SIGNOFF FAIL with 14 checks passed, lvs failed and 10 open, misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
 
 ## Documents
 
@@ -95,36 +95,39 @@ they need:
 
 - The detailed route ends after one pass (81 minutes on 14 threads), since
   each later pass took about an hour and the violations fell only to 3,128
-  after three. The 40,221 router violations give the layout's shorts
-  (2,091 in `signoff` lvs) and spacing misses. Most are on `M2`, while the
-  global route leaves `M7` at 1.6% and `M5` at 15% of their capacity.
+  after three. Its 40,221 router violations give the 2,091 layout shorts
+  that fail lvs, the routing check's 4,142 shorts and most of the 1,894
+  judged DRC markers. Most are on `M2` in the strip, while the global
+  route leaves `M7` at 1.6% and `M5` at 15% of their capacity. Reserving
+  more of `M2` and `M3` made the global route three times slower and its
+  hold worse, so that change was taken back.
 - No repair runs after the cluster's route: 1,551 pins over the slew limit
   at SS, and hold at FF -25.7 ps in `signoff` (-71.6 ps flat, where the
   tiles' own paths count too).
 - Cluster setup at SS: -231.5 ps at the clock-gate enables of stream port 1,
-  fed from tile (0,1) over long wires, and link inputs of the upper tiles
-  behind hold buffers.
-- The upper tiles clock 65 to 85 ps after the lower ones with routed wires,
-  because a `BUFx4f` drives each trunk net across a lower tile, and the
-  tree misses the plan's split (tile pins up to 477 ps against 270, `clk`
-  745 ps flat against 600, `clk_ctrl` 759 ps against 700).
-- Test-mode port budgets: `scan_en` is sampled on `test_clk` but was
-  budgeted against `shift_phase0` (-8.0 ns in run 22; now budgeted against
-  `test_clk`, for the next build), and ports that meet tiles on
-  `shift_phase1` to `shift_phase3` miss the 12 ns budget on `shift_phase0`
-  (-2.3 ns). Budgeting the links against their tiles' phases meets setup but
-  misses hold at FF by 310 ps on the same database.
-- The bench's AXI4 memory model checks the protocol in test mode, which
-  fails the gate-level scan run on the final netlist. Equivalence failed
-  because `[[inserted]]` held only `scan_en`. With `test_mode` held too, a
-  rerun passes every item but the tiles' `scan_in` pins, which the chains
-  are stitched into and which `[[inserted]]` cannot name, since it takes
-  only the level's own ports. That item stands as a `tool:` row in
-  `signoff/pending`, and the cluster's shift simulation, which drives those
-  pins through every chain, stands in for it.
-- The cluster's shift simulation flushes every chain, but its mid-run probe
-  of the 16 `scan_out` output registers disagrees on 8.
-- The shared logic is 84,851 logic cells against the 48,000 that the locked
+  fed from tile (0,1) through logic that the placement spreads across the
+  whole strip, since the cluster is placed without timing drive.
+- The trunk crosses each lower tile up a channel beside it, with a detour
+  of about 100 um, so the upper tiles clocked 65 to 85 ps after the lower
+  ones in run 22. The tree stage now drives each crossing with a
+  `BUFx16f` and balances the tiles on a global route, which on run 23's
+  global route leaves the rows 12 to 32 ps apart at SS but 21 to 55 ps
+  apart at FF, where the wire does not speed up as the cells do. The tree also misses the plan's split (tile
+  pins up to 477 ps against 270, `clk` 745 ps flat against 600, `clk_ctrl`
+  759 ps against 700), mainly because the shared logic's own tree takes
+  about 580 ps at SS.
+- Test-mode port budgets: ports that meet tiles on `shift_phase1` to
+  `shift_phase3` miss the 12 ns budget on `shift_phase0` (-2.6 ns at link
+  inputs, -2.3 ns at link outputs). Budgeting the links against their
+  tiles' phases meets setup but misses hold at FF by 310 ps on the same
+  database.
+- The `rtl` check finds 2,332 registers of the final netlist that it cannot
+  match to the RTL or that differ, while `equiv` finds the synthesized and
+  final netlists equal. The cause is not found.
+- The `clocks` check misses port skew by 1.2 ps and clock slew at TT on 96
+  clock pins of the shared tree, and `levels` needs the tile's sign-off run
+  on the tile's GDS as streamed last.
+- The shared logic is 85,049 logic cells against the 48,000 that the locked
   size allows, because of the storage the specification requires.
 - Four cluster mutants survive (13, 24, 26, 93), each analysed in
   `runs/bench_and_mutants.rst`.

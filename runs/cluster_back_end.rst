@@ -819,3 +819,9 @@ What the complete run adds to the stopped one:
 The run wrote the cluster's 21 figures to ``runs/signoff.csv`` (setup
 slack -2.595 ns, hold slack -0.026 ns, die area 173,682 um2, power
 11.74 mW at the workload).
+
+The tile's sign-off run was then repeated on its current GDS (``signoff
+run signoff/rdc_tile.toml -j 4 --record``) and ended in SIGNOFF PASS with
+27 checks passed, and ``signoff run signoff/rdc_cluster.toml --only
+levels`` in a folder of its own passed the ``rdc_tile`` item, so the levels
+row is removed. The rest of the cluster run was not repeated.

@@ -125,8 +125,7 @@ they need:
   match to the RTL or that differ, while `equiv` finds the synthesized and
   final netlists equal. The cause is not found.
 - The `clocks` check misses port skew by 1.2 ps and clock slew at TT on 96
-  clock pins of the shared tree, and `levels` needs the tile's sign-off run
-  on the tile's GDS as streamed last.
+  clock pins of the shared tree.
 - The shared logic is 85,049 logic cells against the 48,000 that the locked
   size allows, because of the storage the specification requires.
 - Four cluster mutants survive (13, 24, 26, 93), each analysed in

@@ -825,3 +825,184 @@ run signoff/rdc_tile.toml -j 4 --record``) and ended in SIGNOFF PASS with
 27 checks passed, and ``signoff run signoff/rdc_cluster.toml --only
 levels`` in a folder of its own passed the ``rdc_tile`` item, so the levels
 row is removed. The rest of the cluster run was not repeated.
+
+Fifth pass
+----------
+
+Run 23 rebuilt the cluster from its floorplan, which the ``scan_en``
+budget in the constraints asked for, with three changes to the tree and
+ECO stages. It was built from the stages of the fourth pass's synthesis,
+at commit ``89b5a0e``.
+
+Clock trunk
+~~~~~~~~~~~
+
+The repeaters that ``repair_clock_nets`` put on the trunk stood in a
+straight line over the lower tiles when the balance read them, so every
+wire looked shorter than 50 um. Legalizing them first moved them to the
+tiles' edges, and the tree stage then found the four crossings and gave
+each a ``BUFx16f``:
+
+.. code-block:: text
+
+   cts: wire6449 drives 116.9 um to u_tile_1_0, now BUFx16f_ASAP7_75t_L
+   cts: wire6457 drives 116.4 um to u_tile_1_1, now BUFx16f_ASAP7_75t_L
+
+A probe on run 22's global route had found the stronger driver worth only
+about 20 ps, because the routed crossing is not straight: the net from
+(73.6, 97.9) to (73.3, 214.5) um was routed with 116.5 um on ``M5``, 48.9
+on ``M4`` and 48.2 on ``M6``, up a channel beside the tile and back, and
+``M7`` over the tile was left unused. So the tree stage now also routes
+the design globally once and adds each tile pin's difference between the
+global route and the placement estimate to the balance:
+
+.. code-block:: text
+
+   cts: registers +25.6 ps on the global route
+   cts: u_tile_0_0 -0.8 ps on the global route
+   cts: u_tile_1_0 +51.0 ps on the global route
+   cts: u_tile_1_3 +37.9 ps on the global route
+   cts: tile pins 402.7 ps (395.3 to 415.7), registers 605.3 ps
+
+The extracted result is better than run 22's but still far from balanced,
+since the detailed route takes the crossings further round than the global
+route did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, extracted (``check_clock_tree``)
+     - run 22
+     - run 23
+   * - tile clock pins
+     - 369.8 to 477.2 ps
+     - 386.6 to 463.7 ps
+   * - ``clk`` flat insertion
+     - 744.9 ps
+     - 744.1 ps
+   * - ``clk_ctrl`` insertion
+     - 759.4 ps
+     - 762.4 ps
+
+At FF the upper tiles stay later than the lower ones by more than at SS,
+because the crossing's wire does not speed up as the cells do: on the
+global route the rows were 12 to 32 ps apart at SS and 21 to 55 ps at FF.
+A crossing on ``M7`` straight over the tile would remove the cause; why
+the global route does not take it was not found.
+
+Global route
+~~~~~~~~~~~~
+
+A first global route reserved more of ``M2`` and ``M3`` (0.55 and 0.40),
+since most of run 22's router markers lay on ``M2``. It had no overflow
+but took 18 minutes instead of 6, and its estimate read -287.9 ps of setup
+and, in ``func`` at FF, -86.7 ps of hold at coalescer scan inputs whose
+clock nets had detoured (run 22's global route: -20.8 ps). The change was
+taken back, and the global route with run 22's reservation read -258.5 ps
+of setup and -22.6 ps of hold (flow mode, SS), with no overflow.
+
+Detailed route and ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first detailed route was killed by the kernel for lack of memory
+after 10 minutes, while the complete sign-off run of run 22 (12.4 GB) and
+other work ran beside it. Its second run took 96 minutes on 14 threads
+with a peak of 28.3 GB, and ended its one pass with 39,964 violations
+(run 22: 40,221), 21,873 of them on ``M2``.
+
+The Vt-swap ECO now times the functional mode, and its figures agree with
+the rest of the flow: -278.5 ps before the swap and -220.8 ps after it,
+with 1,895 cells swapped (1,155, 552 and 188 in three rounds), where the
+flow's mode had read -6,234.5 ps after run 22's swap.
+
+Checks on run 23
+~~~~~~~~~~~~~~~~
+
+The own checks ran by hand with the commands of ``make checks-cluster``
+and ``make checks-flat``. Started as two makes at once, they wrote the
+tile floorplan's stage stamp together and reran that stage, whose database
+came out byte-identical; the stamp was restored and the cluster checks were
+run without make.
+
+``signoff run signoff/rdc_cluster.toml --only slack,clocks,electrical -j 6``
+ran on run 23 in a folder of its own. Against run 22's complete run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 22
+     - run 23
+   * - func setup at SS (``signoff`` slack)
+     - -231.5 ps, 147 endpoints
+     - -220.8 ps, 206 endpoints
+   * - func hold at SS
+     - -16.8 ps, 19 endpoints
+     - -34.4 ps, 64 endpoints
+   * - func hold at FF
+     - -25.7 ps, 857 endpoints
+     - -58.7 ps, 1,861 endpoints
+   * - shift setup at SS, link inputs
+     - -2,594.7 ps
+     - -2,565.3 ps
+   * - slew at SS (``signoff`` electrical)
+     - 1,551 pins, worst 859 ps
+     - 1,741 pins, worst 655 ps
+   * - flat func setup at SS (``check_flat_timing``)
+     - -238.4 ps
+     - -227.8 ps
+   * - flat func hold at FF
+     - -71.6 ps, TNS -117,621.1 ps
+     - -56.4 ps, TNS -58,856.0 ps
+   * - SLVT share with the tiles (``check_vt_mix``)
+     - 9.0%
+     - 8.9%
+   * - shift IR drop (``check_shift_ir``)
+     - 0.477% VDD, 0.534% VSS
+     - 0.473% VDD, 0.516% VSS
+
+Setup moved little. Hold at FF got worse in ``signoff`` (-58.7 ps at the
+north link inputs of tile (1,0)), because the balance now adds delay to
+the lower tiles for the routed crossing at SS, while at FF the upper tiles
+remain the latest and the ports that feed them were repaired on the
+placement estimate. Flat timing, which counts every register inside the
+tiles too, halved its hold TNS. The worst SS hold moved to a scan input of
+the coalescer fed from a stream port 1 scalar store, where the detoured
+clock nets of the coalescer's gated branches put the capturing register
+about 120 ps behind the launching one. Neither change of the tree stage
+closes the crossing's cause, and a post-route hold repair is still
+missing, so run 23 is not a better base than run 22 for hold. Its DRC,
+routing, lvs and rtl were not run.
+
+The routed picture of run 23, drawn the same way, looks the same as run
+22's above and is not kept.
+
+RTL-to-netlist check
+~~~~~~~~~~~~~~~~~~~~
+
+The ``rtl`` check of run 22 pairs registers by name, and two things in
+synthesis break the pairing while ``equiv`` (synthesized against final
+netlist) passes. Yosys widens two arrays into two-word memories and maps
+them to flip-flops by word:
+
+.. code-block:: text
+
+   Widening base width of memory waiting in module rdc_coalescer$... by factor 8.
+   Widening base width of memory channel_pending in module rdc_control_registers$... by factor 8.
+
+so that netlist bit ``channel_pending[w][2k+b]`` holds the RTL's
+``channel_pending[8w+k][b]``, and the check compares channel 8's count with
+channel 1's. Every channel setting written under the pending count
+(``channel_base``, ``channel_stride1`` and the others of channels 1 to 15)
+and the AXI4-Lite read data behind them then show as unmatched. Synthesis
+also merges registers with equal next states: ``m_axi_rready`` into
+``m_axi_bready``, ``s_axil_rresp[1]`` into ``s_axil_rresp[0]`` and each
+vector sender's ``loaded`` into the scalar sender's, which gives the two
+output misses and the four ``credits`` points. Proofs of the four modules
+concerned against their RTL, up to generic cells, and a co-simulation of
+the synthesized netlist with the RTL in Icarus (four seeds of 2,000 to
+20,000 cycles, biased to channel starts) found no difference, so the miss
+is in the names, not the logic. Synthesis must keep the arrays' names
+(``memory -nowiden`` ahead of the fine mapping), which takes a new
+synthesis and layout; a ``[[retimed]]`` entry would describe something
+that did not happen and is not used.

@@ -241,3 +241,13 @@ the placement report, or of the routing stage where the row says so.
      - 40,221 (router, one pass); 2,091 shorts in sign-off ``lvs``
      - 501.768 x 346.14 um, 72.6% of the core without fill
      - ``7a4c103`` to ``61b2218``, stages through the tree from run 21; detailed route of one pass, 3,201 Vt swaps (see the cluster back-end record)
+   * - 23
+     - cluster
+     - GDS; ``signoff`` slack, clocks and electrical only, and the own checks
+     - -220.8 (sign-off, func at SS)
+     - -8,792 (206 endpoints, sign-off, func at SS)
+     - -58.7 (sign-off, func at FF, 1,861 endpoints)
+     - 0 (global route)
+     - 39,964 (router, one pass); DRC and lvs not run
+     - 501.768 x 346.14 um, 72.6% of the core without fill
+     - ``89b5a0e``, rebuilt from the floorplan; trunk crossings on ``BUFx16f``, tile pins balanced on a global route, 1,895 Vt swaps timed in func (see the cluster back-end record)

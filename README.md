@@ -110,9 +110,10 @@ they need:
 - The trunk crosses each lower tile up a channel beside it, with a detour
   of about 100 um, so the upper tiles clocked 65 to 85 ps after the lower
   ones in run 22. The tree stage now drives each crossing with a
-  `BUFx16f` and balances the tiles on a global route, which on run 23's
-  global route leaves the rows 12 to 32 ps apart at SS but 21 to 55 ps
-  apart at FF, where the wire does not speed up as the cells do. The tree also misses the plan's split (tile
+  `BUFx16f` and balances the tiles on a global route, but in run 23 the
+  routed pins still spread from 386.6 to 463.7 ps at SS, and at FF the
+  upper tiles stay the latest, so hold at FF got worse (-58.7 ps against
+  -25.7) while flat hold TNS halved. The tree also misses the plan's split (tile
   pins up to 477 ps against 270, `clk` 745 ps flat against 600, `clk_ctrl`
   759 ps against 700), mainly because the shared logic's own tree takes
   about 580 ps at SS.
@@ -123,7 +124,10 @@ they need:
   database.
 - The `rtl` check finds 2,332 registers of the final netlist that it cannot
   match to the RTL or that differ, while `equiv` finds the synthesized and
-  final netlists equal. The cause is not found.
+  final netlists equal. Synthesis widens two register arrays into
+  two-word memories, which renames their flip-flops, and merges three
+  kinds of duplicate register, so the check pairs the wrong bits; the next
+  synthesis must keep the names.
 - The `clocks` check misses port skew by 1.2 ps and clock slew at TT on 96
   clock pins of the shared tree.
 - The shared logic is 85,049 logic cells against the 48,000 that the locked

@@ -61,7 +61,7 @@ set cts_crossing_span 80
 set cts_crossing_driver BUFx16f_ASAP7_75t_L
 # The balance reads the tile clock pins on a global route with the route
 # stage's layer adjustments.
-set cts_route_adjustments {M2 0.55 M3 0.40 M4 0.35 M5 0.15 M6 0.15 M7 0.10}
+set cts_route_adjustments {M2 0.45 M3 0.35 M4 0.35 M5 0.15 M6 0.15 M7 0.10}
 
 # Clock cells of the RTL
 # The multiplexers and the divider's buffer are sized up, since an AO22x1

@@ -960,6 +960,9 @@ ran on run 23 in a folder of its own. Against run 22's complete run:
    * - shift IR drop (``check_shift_ir``)
      - 0.477% VDD, 0.534% VSS
      - 0.473% VDD, 0.516% VSS
+   * - shift simulation (``run_scan.py``)
+     - passes after the check's fix: 57,937 bits, 57,679 registers
+     - passes: 57,937 bits, 57,679 registers
 
 Setup moved little. Hold at FF got worse in ``signoff`` (-58.7 ps at the
 north link inputs of tile (1,0)), because the balance now adds delay to
@@ -972,7 +975,8 @@ clock nets of the coalescer's gated branches put the capturing register
 about 120 ps behind the launching one. Neither change of the tree stage
 closes the crossing's cause, and a post-route hold repair is still
 missing, so run 23 is not a better base than run 22 for hold. Its DRC,
-routing, lvs and rtl were not run.
+routing, lvs and rtl were not run, and the clocks check had not ended when
+the session's runs were stopped, so it has no verdict on run 23.
 
 The routed picture of run 23, drawn the same way, looks the same as run
 22's above and is not kept.

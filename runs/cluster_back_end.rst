@@ -976,7 +976,7 @@ about 120 ps behind the launching one. Neither change of the tree stage
 closes the crossing's cause, and a post-route hold repair is still
 missing, so run 23 is not a better base than run 22 for hold. Its DRC,
 routing, lvs and rtl were not run, and the clocks check had not ended when
-the session's runs were stopped, so it has no verdict on run 23.
+the run was stopped, so it has no verdict on run 23.
 
 The routed picture of run 23, drawn the same way, looks the same as run
 22's above and is not kept.

@@ -9,6 +9,6 @@ set eco_path_count 2000
 set eco_hold_guard 40
 
 # The swap times the functional mode alone. In the flow's mode, with the test
-# clocks defined beside the functional ones, the session read -6,234.5 ps of
+# clocks defined beside the functional ones, the ECO read -6,234.5 ps of
 # setup slack after the swap in run 22, which sign-off's modes did not show.
 set eco_mode func

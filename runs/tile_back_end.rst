@@ -277,3 +277,22 @@ pass with the same figures: shift hold +26.8 ps at SS and +9.8 ps at FF,
 setup +7,847.8 ps at SS, 25,094 timed endpoints against 25,068. The flow
 times the tile in its own mode, where ``scan_en`` is free, so its shift
 paths had been repaired all along. The full sign-off run was not repeated.
+
+Full sign-off with the new shift case (run 37)
+----------------------------------------------
+
+The full ``signoff run signoff/rdc_tile.toml -j 4`` was run on the tile
+that ``make`` had built from the files of ``45a7e97`` (run 36's tile; no
+tile input has changed since ``ac71315``), with the scan-enable case on the
+scan flip-flops' ``SE`` pins. It ended in SIGNOFF PASS, 29 checks passed
+(frozen, antenna, rebuilt, levels and faults not applicable), in 2,972 s
+beside the cluster's detailed route, so its times are not the tile's own.
+Its figures: func setup +17.0 ps at SS, hold +9.8 ps at FF (every mode),
+shift and capture setup +7,847.8 ps at SS, 25,094 timed endpoints, clock
+skew 38.0 ps, port skew 25.2 ps, clock slew 28.4 ps at TT, 0 judged DRC
+markers, static drop 0.365% at 40.59 mW. The own checks of ``make
+checks-tile`` passed in the same run: floorplan, SLVT 9.1% of 27,712 logic
+cells, insertion delay 246.6 ps (SS), 182.6 (TT) and 146.5 (FF) against 280,
+shift IR drop 0.074% (VDD) and 0.070% (VSS), and the shift simulation. The
+run was made without ``--record``, so ``runs/signoff.csv`` still holds the
+figures of run 31.

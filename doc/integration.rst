@@ -181,10 +181,21 @@ the reference clock at the block's own registers.
      - 500 ps
      - ``shift_phase0``
      - 12,000 ps
-   * - ``link_*``
+   * - ``link_west*``
      - ``clk``
      - 555 ps
      - ``shift_phase0``
+     - 12,000 ps
+   * - ``link_north0`` to ``link_north3``
+     - ``clk``
+     - 555 ps
+     - ``shift_phase0`` to ``shift_phase3``, the phase of the upper tile
+       that each group meets
+     - 12,000 ps
+   * - ``link_east*``
+     - ``clk``
+     - 555 ps
+     - ``shift_phase3``, the phase of column 3
      - 12,000 ps
    * - ``s_axil_*`` but ``s_axil_phase``
      - ``clk_ctrl``
@@ -206,6 +217,17 @@ the reference clock at the block's own registers.
      - 500 ps
      - ``test_clk``
      - 3,000 ps
+
+No strip register runs on ``shift_phase1`` to ``shift_phase3``, and the
+mean arrival that the budgets count from leaves out the registers inside the
+tiles. The budgets of the links on those phases therefore count from the
+phase clock's source, while the tile registers that they meet are clocked a
+trunk and a tile tree later: the block shows a hold miss of 291.7 ps at
+FF at those link inputs in shift (run 36, tree stage). Until that is resolved,
+a neighbour's link output on those phases must hold its data for the tile
+registers' full clock latency after the phase edge; a neighbouring cluster
+of the same build would, since its launching tile registers are clocked as
+late as this block's.
 
 Every output is timed into a load of 5 fF and every input from a
 ``BUFx4_ASAP7_75t_R``. Uncertainty is 33 ps for setup and 8 ps for hold, and

@@ -143,7 +143,8 @@ check-floorplan-bad: $(TILE)/3_place/3_place.odb
 # The cluster routes until clean, then repairs the routed database
 # in one session a mode and fills the rows after it.
 detail_scripts_rdc_tile := flow/detail_route.tcl
-detail_scripts_rdc_cluster := flow/route_to_clean.tcl flow/route_extract.tcl flow/route_eco.tcl flow/fill.tcl
+detail_scripts_rdc_cluster := flow/route_to_clean.tcl
+eco_scripts_rdc_cluster := flow/route_extract.tcl flow/route_eco.tcl flow/fill.tcl
 eco_sessions = $(shell sed -n 's/^set route_eco_sessions {\(.*\)}/\1/p' flow/$(1)/route.cfg.tcl)
 
 # Repair the routed database, one session a mode, then fill
@@ -198,9 +199,11 @@ $(2)/5_route/detail.stamp: $(2)/5_route/5_1_global.odb $$(call settings,$(1),rou
   $$(FLOW_COMMON) flow-force
 	$$(write_stamp)
 
-$(2)/5_route/5_route.odb: $(2)/5_route/detail.stamp
+# A level with repair sessions on the routed database (the cluster) gets
+# the routed database from this step and repairs it in a stage of its own
+# below, so that a change to the repair does not route again.
+$(2)/5_route/$(if $(call eco_sessions,$(1)),5_2_routed.odb,5_route.odb): $(2)/5_route/detail.stamp
 	$$(call flow_step,$(1),$$(OPENROAD) -no_init -exit $$(firstword $$(detail_scripts_$(1))),$$(@D)/5_2_detail.log)
-	$$(if $$(call eco_sessions,$(1)),$$(call route_eco,$(1)))
 
 $(2)/final/stamp: $(2)/5_route/5_route.odb constraints/$(1).sdc $$(call settings,$(1),route eco) flow/final.tcl \
   flow/eco.tcl $$(timing_views_$(1)) $$(FLOW_COMMON) flow-force
@@ -216,6 +219,14 @@ $(2)/final/$(1).gds: $(2)/final/$(1).odb $(5)
 endef
 
 $(eval $(call back_end,rdc_tile,$(TILE),,$(ASAP7_LEF)/fakeram7_256x32.lef,))
+
+# Cluster repair on the routed database, one session a mode, and fill
+$(CLUSTER)/5_route/eco.stamp: $(CLUSTER)/5_route/5_2_routed.odb constraints/rdc_cluster.sdc \
+  $(call settings,rdc_cluster,route) $(eco_scripts_rdc_cluster) $(timing_views_rdc_cluster) $(FLOW_COMMON) flow-force
+	$(write_stamp)
+
+$(CLUSTER)/5_route/5_route.odb: $(CLUSTER)/5_route/eco.stamp
+	$(call route_eco,rdc_cluster)
 $(eval $(call back_end,rdc_cluster,$(CLUSTER),$(TILE)/3_scan/scan_map.csv,$(ASAP7_LEF)/fakeram7_256x32.lef $(TILE)/views/rdc_tile.lef,$(TILE)/final/rdc_tile.gds))
 
 # Tile views for the cluster, one corner a session

@@ -37,6 +37,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Keep the clock networks out of the repair
+# In a mode where a test clock is no clock, repair_design takes its nets for
+# data nets and buffers them up to the clock multiplexers, which are kept as
+# built (RSZ-3006 on shift_phase3 in func, run 37). The tree's nets are
+# marked as clock nets in the database.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+puts "route_eco: [llength $clock_nets] clock nets kept out of the repair"
+
 # Repair slew, setup and hold
 global_route -start_incremental
 if {[lindex $corners 0] eq "SS"} {
@@ -44,6 +58,9 @@ if {[lindex $corners 0] eq "SS"} {
   repair_timing -setup -setup_margin $route_setup_margin -max_iterations $route_eco_setup_iterations
 }
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 
 # Legalize only the new and resized cells
 # Every other cell is locked, so that its routed wires stay where they are.
@@ -84,6 +101,29 @@ puts "route_eco: [dict size $touched] nets unrouted for the new and changed cell
 global_route -end_incremental
 
 # Route the changed nets in detail
-detailed_route -output_drc $out_dir/route_eco_drc.rpt -droute_end_iter $route_eco_iterations -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the repair did not touch. The wires of that pin's cell are then taken
+# off too and the route runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out_dir/route_eco_drc.rpt -droute_end_iter $route_eco_iterations -verbose 1} message]} {
+    break
+  }
+  if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $message -> inst_name]} {
+    error "route_eco: detailed route failed: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "route_eco: detailed route failed at $inst_name, which is not in the design: $message"
+  }
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "route_eco: no access point at a pin of $inst_name, $count of its nets unrouted, route again"
+}
 write_db $database
 puts "route_eco: $mode at [join $corners +] done"

@@ -51,6 +51,20 @@ foreach net [$block getNets] {
 }
 puts "route_eco: [llength $clock_nets] clock nets kept out of the repair"
 
+# Global route settings of the global route stage
+# Without them the incremental global route ran on the stock layer reserve
+# and routing layers, and had not ended after 25 minutes on 4,314 nets (run 37).
+if {![info exists route_global_signal_layers]} {
+  set route_global_signal_layers $signal_layers
+}
+set_routing_layers -signal $route_global_signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+if {[info exists route_layer_adjustments]} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # Repair slew, setup and hold
 global_route -start_incremental
 if {[lindex $corners 0] eq "SS"} {
@@ -98,7 +112,8 @@ dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
 puts "route_eco: [dict size $touched] nets unrouted for the new and changed cells"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route the changed nets in detail
 # The router can stop on a pin without an access point (DRT-1231) on a net

@@ -381,3 +381,33 @@ the placement report, or of the routing stage where the row says so.
      - not routed
      - 501.768 x 346.14 um; global route 1,815,291 um
      - ``ac71315``; tree stage 3 minutes, hold sessions 15, global route 8; 24,478 hold buffers, 17,025 of them in shift at FF (see the cluster back-end record, Eighth pass)
+   * - 37
+     - tile and cluster
+     - tile: full ``signoff`` run and own checks on run 36's tile; cluster: detailed route of run 36's global route through ``make``, then the repair on the routed database (the first repair session stopped at RSZ-3006 and, restarted, on the stock global-route settings; see the cluster back-end record, Ninth pass)
+     - tile +17.0 (func, SS, ``signoff``); cluster -208.5 before repair (func, SS, extracted), -62.4 after the func session's setup repair
+     - not read
+     - tile +9.8 (FF, ``signoff``); cluster -133.1 before repair (func, FF, extracted)
+     - 0 (global route)
+     - tile 0 judged markers (``signoff`` drc); cluster 0 router violations after 22 passes in 3 hours 45 minutes
+     - 501.768 x 346.14 um
+     - ``45a7e97``; tile SIGNOFF PASS, 29 checks; cluster route peak 33.3 GB on 14 threads
+   * - 38
+     - cluster
+     - floorplan to global route on a scratch build, AXI4 pins on every third M5 track (0.288 um)
+     - -104.8 (global route, flow mode, SS)
+     - not read
+     - -5.5 (global route, flow mode, SS)
+     - 0 (global route)
+     - not routed
+     - 501.768 x 346.14 um; global route 1,670,536 um
+     - branch of ``45a7e97``, 3 cores beside run 37; densest 10 um square of M2 to M4 guide 7,357 um, in the control box (run 36: 7,017)
+   * - 39
+     - cluster
+     - as run 38, with the control and loader boxes at half the strip's fill
+     - -111.8 (global route, flow mode, SS); -60.7 at placement
+     - not read
+     - -18.9 (global route, flow mode, SS)
+     - 0 (global route)
+     - not routed
+     - 501.768 x 346.14 um; global route 1,625,138 um
+     - densest 10 um square of M2 to M4 guide 6,237 um; strip registers -38.8 to +133.0 ps around the tile registers' mean at SS (run 36: -41.5 to +49.0), so the region balance needs work before this floorplan is routed

@@ -11,26 +11,30 @@ BF16 compute unit with FP32 accumulation and a memory unit of eight
 
 ![Routed tile](runs/rdc_tile_routed.png)
 
-The tile is signed off: a full `signoff` run on the tile that `make
-signoff` built from an empty build folder ended in SIGNOFF PASS. The
-cluster is not signed off. It is routed to GDS with a detailed route of one
-pass, which leaves 40,221 router violations, and a full `signoff` run on it
-(run 22 in `runs/runs.rst`) ended in SIGNOFF FAIL: 14 checks pass, lvs
-fails on 2,091 shorts, and every other miss stands in `signoff/pending`
-with its figure.
+The tile is signed off: a full `signoff` run on the tile that `make`
+built ended in SIGNOFF PASS (run 37, 29 checks, with the shift mode's
+scan-enable case on the scan flip-flops' `SE` pins), and every own check
+passed. The cluster is not signed off. Its last full `signoff` run (run 22
+in `runs/runs.rst`) ended in SIGNOFF FAIL: 14 checks pass, lvs fails on
+2,091 shorts from a detailed route of one pass, and every other miss stands
+in `signoff/pending` with its figure. Since then the cluster's detailed
+route runs to the end: run 37 ended with no router violation after 22
+passes in 3 hours 45 minutes. Its repair on the routed database, final
+database and sign-off run had not ended when these records were written.
 The RTL is frozen. The table gives the targets of the specification
 against what has been measured, each with the run that measured it.
 
 ## Targets and results
 
-Tile figures are from the third pass (`runs/tile_back_end.rst`), built by
-`make signoff` from an empty build folder. Cluster figures are from its
+Tile figures are from run 37's sign-off run on the tile that `make` built
+at `45a7e97` (`runs/tile_back_end.rst`); the tile was last built by `make
+signoff` from an empty build folder in run 31. Cluster figures are from its
 fourth pass (`runs/cluster_back_end.rst`), built by `make` from the stages of
-its third.
+its third, unless the row names a later run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +16.3 ps (func, SS), hold +9.6 ps (FF) | `runs/tile_back_end.rst` |
+| core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +17.0 ps (func, SS), hold +9.8 ps (FF) | run 37, `runs/tile_back_end.rst` |
 | core clock at SS, cluster | 1,111 ps | `signoff` slack passes 21 of 45 items: func setup -231.5 ps at SS (147 endpoints), func hold -25.7 ps at FF (857 endpoints); shift setup -2.6 ns at link inputs and -2.3 ns at link outputs | `runs/cluster_back_end.rst` |
 | sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.785 of 8 lane operations per cycle (97.3%), `LANES` = 1 | `signoff` bench, `runs/bench_and_mutants.rst` |
 | tile size | about 28,000 cells, 8 SRAMs | 25,394 cells after synthesis, 27,712 placed | `signoff` size |
@@ -38,7 +42,7 @@ its third.
 | tile outline | near-square, aspect <= 1.3, 52% | 113.94 um square, 52.2% | `signoff` placement, `check_floorplan` |
 | cluster outline | two rows of four tiles above a strip, channels <= 12 um | 501.768 x 346.14 um (173,682 um2), strip 100.20 um, channels 10 um | cluster floorplan |
 | SLVT share | at most 32% of cells | tile 9.1% routed; cluster with its tiles 9.0% routed | `check_vt_mix`, synthesis report |
-| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 246.5 ps at SS; cluster at SS: tile pins 369.8 to 477.2 ps, `clk` 744.9 ps flat, `clk_ctrl` 759.4 ps | `check_clock_tree` |
+| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 246.6 ps at SS (run 37); cluster at SS: tile pins 369.8 to 477.2 ps, `clk` 744.9 ps flat, `clk_ctrl` 759.4 ps | `check_clock_tree` |
 | static IR drop, functional | 3% per rail at 1.25 times the workload's power, both levels together | estimate only: the redesigned cluster grid reads 1.28% (VDD) and 1.27% (VSS) grid-only with the tiles' measured power raised by 1.25 and fed from the bumps, 1.72% and 1.73% with the tile's drop; the grid of runs 22 and 23 read 4.32% and 4.77% in the same estimate; not yet judged by `signoff` ir with the bump feed points on a routed database | `make ir-grid-cluster`, `runs/cluster_grid_drop.rst`, `runs/ir_drop.rst` |
 | static IR drop, shift | 3% per rail, every chain toggling | 0.473% (VDD) and 0.516% (VSS): cluster 0.399% and 0.446%, tile 0.074% and 0.070% | run 23 `check_shift_ir` of the cluster, with the tile's own check |
 | static IR drop, tile share | 0.4% at the workload's power | 0.353% (VDD) and 0.365% (VSS) at 40.59 mW, so 0.047% and 0.035% in hand | run 22 `signoff` ir of the tile |
@@ -47,7 +51,7 @@ its third.
 | four-state reset check | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, in CI | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 caught | tile 30 and 20, cluster 27 and 19 | `runs/bench_and_mutants.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); cluster: run 22, SIGNOFF FAIL with 14 checks passed, lvs failed and 10 open, misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (29 checks, run 37); cluster: run 22, SIGNOFF FAIL with 14 checks passed, lvs failed and 10 open, misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
 
 ## Documents
 
@@ -98,15 +102,30 @@ they need:
 - The routed cluster of runs 22 and 23 ended its detailed route after one
   pass: 40,221 router violations, 2,091 layout shorts (lvs), the routing
   check's 4,142 shorts and most of the 1,894 judged DRC markers, most on
-  `M2` in the strip. The flow now routes until no marker is left (at most
-  30 passes) and then repairs the routed database in the functional and
-  shift modes at SS and FF before fill, but no cluster has been routed
-  with these stages yet. With the strip regions the global route had not
-  converged in over an hour (all its overflow horizontal, between the
-  memory core and the AXI4 pins); less reserve on `M2`, `M4` and `M6`
-  ends it in 3 to 11 minutes with no overflow (runs 32 and 33). A detailed route of run 32's global route (run 34, 10 threads) ended its first pass with 54,045 violations after 52 minutes (run 22: 40,221) and its second with 12,102 after 72 minutes more.
-- Runs 22 and 23 had no repair after the route: 1,741 pins over the slew
-  limit at SS and hold at FF -58.7 ps in `signoff` (run 23).
+  `M2` in the strip. The flow now routes until no marker is left. With the
+  strip regions and less reserve on `M2`, `M4` and `M6` the global route
+  ends in 3 to 11 minutes with no overflow (runs 32 and 33), and run 37's
+  detailed route of run 36's global route ended with no router violation
+  after 22 passes in 3 hours 45 minutes (54,798 after the first, 9,594
+  after the third; peak 33.3 GB on 14 threads). So a `make signoff` from
+  an empty build folder takes longer than one working session on this
+  machine, and none has been run on the cluster since run 22. The densest
+  part of the strip's route lies in the control and loader boxes beside the
+  AXI4 pins (runs 38 and 39); spreading the AXI4 pins and halving those
+  boxes' fill cut the global route's wire by 10.5% and its densest square
+  by 11%, not yet routed in detail.
+- Repair after the route: runs 22 and 23 had none (1,741 pins over the slew
+  limit at SS and hold at FF -58.7 ps in `signoff`, run 23). On run 37's
+  routed database, extracted, func read -208.5 ps of setup at SS and
+  -133.1 ps of hold at FF with 2,666 pins over the slew limit before the
+  repair; in the func session `repair_design` added 1,375 buffers, the
+  setup repair reached -62.4 ps (at `s_axil_phase`) and the hold repair
+  added 435 buffers. The first attempt
+  stopped in `repair_design` at a clock multiplexer (the clock nets are now
+  kept out of the repair) and the second ran its incremental global route
+  on the stock settings, which had not ended after 25 minutes (it now takes
+  the global route stage's); the repair, final database and sign-off run of
+  run 37 had not ended when these records were written.
 - Cluster setup at SS: -220.8 ps in run 23 at the clock-gate enables of
   stream port 1, fed from tile (0,1) through logic that the placement
   spreads across the whole strip. The strip is now placed in regions by

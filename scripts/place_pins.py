@@ -157,11 +157,14 @@ def place_cluster_pins():
     gap = session.to_dbu(session.number("group_gap"))
     place(block.findBTerm("clk"), "south", middle)
     axi = ports(r"m_axi_\w+(\[\d+\])?")
+    axi_pitch = session.to_dbu(session.number("axi_pin_pitch"))
     half = len(axi) // 2
-    west_end = place_row(list(reversed(axi[:half])), "south", middle - gap, -pitch)
-    east_end = place_row(axi[half:], "south", middle + gap, pitch)
-    print(f"place_pins: {len(axi)} AXI4 pins on the south edge, "
-          f"{session.to_microns(west_end + pitch):.3f} to {session.to_microns(east_end - pitch):.3f} um")
+    west_end = place_row(list(reversed(axi[:half])), "south", middle - gap, -axi_pitch)
+    east_end = place_row(axi[half:], "south", middle + gap, axi_pitch)
+    print(f"place_pins: {len(axi)} AXI4 pins on the south edge at a {session.to_microns(axi_pitch):.3f} um pitch, "
+          f"{session.to_microns(west_end + axi_pitch):.3f} to {session.to_microns(east_end - axi_pitch):.3f} um")
+    west_end += axi_pitch - pitch
+    east_end += pitch - axi_pitch
 
     # Put the AXI4-Lite slave east of it, and the test and reset pins west
     lite = ports(r"s_axil_\w+(\[\d+\])?")

@@ -311,6 +311,12 @@ print(f"place_regions: {session.to_microns(session.to_microns(sum(area.values())
 # of its own pins, in a box no taller than it is wide. The memory core takes
 # the rest of the band, and each stream port its tile column above the band.
 band_top = strip_bottom + round(sum(area[unit] for unit in band_units) / fill / width / row) * row
+# A unit with a fill factor below 1 gets a box that much emptier than the
+# strip's fill, and the memory core takes the rest of the band, a little fuller.
+unit_fill = {unit: float(factor) for unit, factor in setting_dict("region_unit_fill").items()}
+for unit in unit_fill:
+    if unit not in band_units or unit == default_unit:
+        fail(f"region_unit_fill names {unit}, which is not a band unit beside the memory core")
 pins = {}
 for unit, pattern in setting_dict("region_pins").items():
     spans = [box for bterm in block.getBTerms() if re.fullmatch(pattern, bterm.getName())
@@ -327,7 +333,7 @@ west, east = pins[main]
 for unit in sorted(band_units, key=lambda unit: abs(sum(pins[unit]) - sum(pins[main]))):
     if unit == main:
         continue
-    need = area[unit] / fill
+    need = area[unit] / fill / unit_fill.get(unit, 1.0)
     top = min(band_top, strip_bottom + int(need ** 0.5 / row + 1) * row)
     span = int(need / (top - strip_bottom) / site + 1) * site
     if sum(pins[unit]) < sum(pins[main]):

@@ -26,6 +26,11 @@ set edge_layers {west M4 east M4 north M5 south M5}
 set pin_pitch 0.096
 set pin_depth 0.24
 set group_gap 2.0
+# The AXI4 pins take every third M5 track. On every track (0.096 um) their
+# 682 pins filled 69 um of the south edge, and the detailed route's markers
+# gathered there: 7,500 of the 12,102 left after the second pass lay within
+# 25 um of the south edge between x = 200 and 350 um (run 34).
+set axi_pin_pitch 0.288
 set south_test_ports {rst_n lite_rst_n test_clk test_mode scan_en {scan_in\[\d+\]} {scan_out\[\d+\]}}
 set scan_input_ports {scan_in\[\d+\]}
 set scan_output_ports {scan_out\[\d+\]}
@@ -83,3 +88,9 @@ set region_pins {
 # Global placement aims at a density of 0.50 and inflates cells by about 10%
 # for routability, so a fuller region leaves the placer no room to spread.
 set region_fill_limit 0.45
+# The control and loader units fill their boxes to half the strip's fill.
+# Their registers (configuration, AXI4-Lite, loader and test control) fan
+# out across the whole cluster, and their boxes held the densest global
+# route of the strip: 6,600 to 7,000 um of M2 to M4 guide per 10 um square
+# (runs 36 and 38), where the detailed route's markers gathered.
+set region_unit_fill {control 0.5 loader 0.5}

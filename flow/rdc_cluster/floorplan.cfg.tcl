@@ -27,9 +27,10 @@ set pin_pitch 0.096
 set pin_depth 0.24
 set group_gap 2.0
 # The AXI4 pins take every third M5 track. On every track (0.096 um) their
-# 682 pins filled 69 um of the south edge, and the detailed route's markers
-# gathered there: 7,500 of the 12,102 left after the second pass lay within
-# 25 um of the south edge between x = 200 and 350 um (run 34).
+# 682 pins filled 69 um of the south edge, and 4,359 of the 12,102 markers
+# left after run 34's second detailed-route pass lay within 25 um of the
+# south edge between x = 200 and 350 um. Spread from 151 to 351 um, they
+# cut the global route's wire from 1,815,291 to 1,670,536 um (runs 36, 38).
 set axi_pin_pitch 0.288
 set south_test_ports {rst_n lite_rst_n test_clk test_mode scan_en {scan_in\[\d+\]} {scan_out\[\d+\]}}
 set scan_input_ports {scan_in\[\d+\]}
@@ -90,7 +91,8 @@ set region_pins {
 set region_fill_limit 0.45
 # The control and loader units fill their boxes to half the strip's fill.
 # Their registers (configuration, AXI4-Lite, loader and test control) fan
-# out across the whole cluster, and their boxes held the densest global
-# route of the strip: 6,600 to 7,000 um of M2 to M4 guide per 10 um square
-# (runs 36 and 38), where the detailed route's markers gathered.
+# out across the whole cluster, and the densest 10 um squares of the
+# strip's M2 to M4 global-route guide lay in and beside their boxes: up to
+# 7,017 um in run 36 and 7,357 um in run 38, against 6,237 um at half fill
+# (run 39).
 set region_unit_fill {control 0.5 loader 0.5}

@@ -90,7 +90,7 @@ Clocks
      - core clock, 900 MHz (1,111 ps)
    * - ``test_clk``
      - south, M5
-     - x = 213.95 um, among the test pins
+     - x = 148.67 um, among the test pins
      - test clock, 100 MHz, asynchronous to ``clk``
 
 Drive ``clk`` at 900 MHz from the chip clock tree. The insertion delay from
@@ -297,9 +297,10 @@ at the chip level within the 555 ps budget.
 Pin map
 -------
 
-Signal pins sit on a 0.096 um pitch, 0.24 um deep, on a die of 501.768 x
-346.14 um. Positions are those of the run 23 database and follow the tile
-placement, so they change only with the floorplan.
+Signal pins sit on a 0.096 um pitch, and the AXI4 pins on a 0.288 um
+pitch, 0.24 um deep, on a die of 501.768 x 346.14 um. South-edge positions
+are those of run 39's floorplan, the others those of the run 23 database;
+they follow the tile placement, so they change only with the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -309,11 +310,11 @@ placement, so they change only with the floorplan.
      - pins, west to east or south to north (um)
    * - south
      - M5
-     - ``scan_out[15:0]`` 210.68 to 212.12, ``scan_in[15:0]`` 212.22 to
-       213.66, ``scan_en`` 213.76, ``test_mode`` 213.85, ``test_clk``
-       213.95, ``lite_rst_n`` 214.04, ``rst_n`` 214.14, ``m_axi_*`` 216.25
-       to 285.52 with ``clk`` at 250.86, ``s_axil_*`` 287.63 to 297.80 with
-       ``s_axil_phase`` at 290.70
+     - ``scan_out[15:0]`` 145.40 to 146.84, ``scan_in[15:0]`` 146.94 to
+       148.38, ``scan_en`` 148.48, ``test_mode`` 148.57, ``test_clk``
+       148.67, ``lite_rst_n`` 148.76, ``rst_n`` 148.86, ``m_axi_*`` 150.97
+       to 350.80 with ``clk`` at 250.86, ``s_axil_*`` 352.91 to 363.08 with
+       ``s_axil_phase`` at 355.98
    * - north
      - M5
      - ``link_north0`` 57.66 to 72.73, ``link_north1`` 181.21 to 196.28,

@@ -26,6 +26,12 @@ set edge_layers {west M4 east M4 north M5 south M5}
 set pin_pitch 0.096
 set pin_depth 0.24
 set group_gap 2.0
+# The AXI4 pins take every third M5 track. On every track (0.096 um) their
+# 682 pins filled 69 um of the south edge, and 4,359 of the 12,102 markers
+# left after run 34's second detailed-route pass lay within 25 um of the
+# south edge between x = 200 and 350 um. Spread from 151 to 351 um, they
+# cut the global route's wire from 1,815,291 to 1,670,536 um (runs 36, 38).
+set axi_pin_pitch 0.288
 set south_test_ports {rst_n lite_rst_n test_clk test_mode scan_en {scan_in\[\d+\]} {scan_out\[\d+\]}}
 set scan_input_ports {scan_in\[\d+\]}
 set scan_output_ports {scan_out\[\d+\]}
@@ -83,3 +89,10 @@ set region_pins {
 # Global placement aims at a density of 0.50 and inflates cells by about 10%
 # for routability, so a fuller region leaves the placer no room to spread.
 set region_fill_limit 0.45
+# The control and loader units fill their boxes to half the strip's fill.
+# Their registers (configuration, AXI4-Lite, loader and test control) fan
+# out across the whole cluster, and the densest 10 um squares of the
+# strip's M2 to M4 global-route guide lay in and beside their boxes: up to
+# 7,017 um in run 36 and 7,357 um in run 38, against 6,237 um at half fill
+# (run 39).
+set region_unit_fill {control 0.5 loader 0.5}

@@ -117,28 +117,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route the changed nets in detail
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the repair did not touch. The wires of that pin's cell are then taken
-# off too and the route runs again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out_dir/route_eco_drc.rpt -droute_end_iter $route_eco_iterations -verbose 1} message]} {
-    break
-  }
-  if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $message -> inst_name]} {
-    error "route_eco: detailed route failed: $message"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "route_eco: detailed route failed at $inst_name, which is not in the design: $message"
-  }
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  puts "route_eco: no access point at a pin of $inst_name, $count of its nets unrouted, route again"
-}
+# that the repair did not touch, as a scratch trial without the incremental
+# global route did (run 37). Its Tcl error names only the message number,
+# so the pin cannot be taken from it here, and the stage then fails.
+detailed_route -output_drc $out_dir/route_eco_drc.rpt -droute_end_iter $route_eco_iterations -verbose 1
 write_db $database
 puts "route_eco: $mode at [join $corners +] done"

@@ -383,7 +383,7 @@ the placement report, or of the routing stage where the row says so.
      - ``ac71315``; tree stage 3 minutes, hold sessions 15, global route 8; 24,478 hold buffers, 17,025 of them in shift at FF (see the cluster back-end record, Eighth pass)
    * - 37
      - tile and cluster
-     - tile: full ``signoff`` run and own checks on run 36's tile; cluster: detailed route of run 36's global route through ``make``, then the repair on the routed database (the first repair session stopped at RSZ-3006 and, restarted, on the stock global-route settings; see the cluster back-end record, Ninth pass)
+     - tile: full ``signoff`` run and own checks on run 36's tile; cluster: detailed route of run 36's global route through ``make``, then the repair on the routed database, which did not finish (RSZ-3006 in the first attempt, the incremental global route on stock settings in the second, and in the third an incremental global route still running after 1 hour 52 minutes; see the cluster back-end record, Ninth pass)
      - tile +17.0 (func, SS, ``signoff``); cluster -208.5 before repair (func, SS, extracted), -62.4 after the func session's setup repair
      - not read
      - tile +9.8 (FF, ``signoff``); cluster -133.1 before repair (func, FF, extracted)

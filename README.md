@@ -19,8 +19,9 @@ in `runs/runs.rst`) ended in SIGNOFF FAIL: 14 checks pass, lvs fails on
 2,091 shorts from a detailed route of one pass, and every other miss stands
 in `signoff/pending` with its figure. Since then the cluster's detailed
 route runs to the end: run 37 ended with no router violation after 22
-passes in 3 hours 45 minutes. Its repair on the routed database, final
-database and sign-off run had not ended when these records were written.
+passes in 3 hours 45 minutes. Its repair on the routed database did not
+finish (the incremental global route of the changed nets did not end), so
+it has no final database or sign-off run.
 The RTL is frozen. The table gives the targets of the specification
 against what has been measured, each with the run that measured it.
 
@@ -124,8 +125,11 @@ they need:
   stopped in `repair_design` at a clock multiplexer (the clock nets are now
   kept out of the repair) and the second ran its incremental global route
   on the stock settings, which had not ended after 25 minutes (it now takes
-  the global route stage's); the repair, final database and sign-off run of
-  run 37 had not ended when these records were written.
+  the global route stage's). In the third, the incremental global route of
+  the 4,314 changed nets ran for 1 hour 52 minutes without ending, and two
+  scratch trials (no layer reserve; no incremental global route, which
+  stopped with DRT-1231) found no way round, so run 37 has no repaired,
+  final or signed-off database (the cluster back-end record, Ninth pass).
 - Cluster setup at SS: -220.8 ps in run 23 at the clock-gate enables of
   stream port 1, fed from tile (0,1) through logic that the placement
   spreads across the whole strip. The strip is now placed in regions by

@@ -222,7 +222,7 @@ $(eval $(call back_end,rdc_tile,$(TILE),,$(ASAP7_LEF)/fakeram7_256x32.lef,))
 
 # Cluster repair on the routed database, one session a mode, and fill
 $(CLUSTER)/5_route/eco.stamp: $(CLUSTER)/5_route/5_2_routed.odb constraints/rdc_cluster.sdc \
-  $(call settings,rdc_cluster,route) $(eco_scripts_rdc_cluster) $(timing_views_rdc_cluster) $(FLOW_COMMON) flow-force
+  $(call settings,rdc_cluster,route eco) $(eco_scripts_rdc_cluster) $(timing_views_rdc_cluster) $(FLOW_COMMON) flow-force
 	$(write_stamp)
 
 $(CLUSTER)/5_route/5_route.odb: $(CLUSTER)/5_route/eco.stamp

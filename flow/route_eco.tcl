@@ -51,6 +51,24 @@ foreach net [$block getNets] {
 }
 puts "route_eco: [llength $clock_nets] clock nets kept out of the repair"
 
+# Keep the nets of untouchable cells out of the repair too
+# A buffer cannot be put in front of a dont-touch pin, and the repair stops
+# with RSZ-3006 where it tries (the clock divider's scan input, run 41).
+set fixed_nets {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend fixed_nets $net
+    }
+  }
+}
+puts "route_eco: [llength $fixed_nets] nets of dont-touch cells kept out of the repair"
+
 # Global route settings of the global route stage
 # Without them the incremental global route ran on the stock layer reserve
 # and routing layers, and had not ended after 25 minutes on 4,314 nets (run 37).
@@ -65,14 +83,110 @@ if {[info exists route_layer_adjustments]} {
   }
 }
 
+# Drive each output port's buffer from its register directly where the
+# repair leaves less than its margin
+# Synthesis hangs an output buffer at the end of the register's fanout tree,
+# and the repair cannot rebuffer a tree with a dont-touch load
+# (s_axil_phase, three stages, -25.0 ps before and +1.5 ps after the repair in
+# run 41). Where only buffers and
+# inverters lie between, the port buffer is moved to the register's output
+# net, through one new inverter where the stages invert.
+proc drive_ports_from_registers {} {
+  global route_port_inverter route_setup_margin
+  set block [ord::get_db_block]
+  set paths [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $route_setup_margin]
+  foreach path_end $paths {
+    set port [get_full_name [$path_end pin]]
+
+    # Walk back from the port buffer through buffers and inverters
+    set buffer [port_buffer [$block findBTerm $port]]
+    if {$buffer eq ""} {
+      puts "route_eco: $port left as it is, no buffer at the port"
+      continue
+    }
+    set inversions 0
+    set stages 0
+    set start ""
+    set driver [net_driver [[$buffer findITerm A] getNet]]
+    while {$driver ne ""} {
+      set cell [[[$driver getInst] getMaster] getName]
+      if {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
+        set start $driver
+        break
+      }
+      if {[string match INV* $cell]} {
+        incr inversions
+      } elseif {![string match BUF* $cell]} {
+        break
+      }
+      incr stages
+      set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$start eq "" || $stages == 0} {
+      puts "route_eco: $port left as it is"
+      continue
+    }
+
+    # Move the port buffer to the register's output net
+    set start_net [$start getNet]
+    set buffer_input [$buffer findITerm A]
+    set start_name "[[$start getInst] getName]/[[$start getMTerm] getName]"
+    set kept [$start_net isDoNotTouch]
+    $start_net setDoNotTouch 0
+    $buffer_input disconnect
+    if {$inversions % 2 == 0} {
+      $buffer_input connect $start_net
+      $start_net setDoNotTouch $kept
+      puts "route_eco: $port driven from $start_name through its buffer alone, $stages stages fewer"
+      continue
+    }
+    set name port_driver_[regsub -all {\W} $port _]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $route_port_inverter] $name]
+    set net [odb::dbNet_create $block ${name}_y]
+    [$inverter findITerm A] connect $start_net
+    [$inverter findITerm Y] connect $net
+    $buffer_input connect $net
+    $start_net setDoNotTouch $kept
+    lassign [[$start getInst] getLocation] register_x register_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    $inverter setLocation [expr {($register_x + $buffer_x) / 2}] [expr {($register_y + $buffer_y) / 2}]
+    $inverter setPlacementStatus PLACED
+    puts "route_eco: $port driven from $start_name through $name and its buffer, [expr {$stages - 1}] stages fewer"
+  }
+}
+
+# Return the buffer that drives a port, or nothing
+proc port_buffer {bterm} {
+  set driver [net_driver [$bterm getNet]]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Return the output pin that drives a net, or nothing
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Repair slew, setup and hold
 global_route -start_incremental
 if {[lindex $corners 0] eq "SS"} {
   repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
   repair_timing -setup -setup_margin $route_setup_margin -max_iterations $route_eco_setup_iterations
+  drive_ports_from_registers
 }
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
-foreach net $clock_nets {
+foreach net [concat $clock_nets $fixed_nets] {
   $net setDoNotTouch 0
 }
 
@@ -144,51 +258,62 @@ proc free_place {inst} {
   return {}
 }
 
-# Route the changed nets in detail
-# The router can stop with DRT-1231 at a pin that the repair did not touch,
-# where the pin reaches a few nanometres into a worker's box and none of its
-# access points lies inside it. On the routed database this happened in the
-# first pass at the scan-enable pin of an untouched register, 5 nm inside the
-# box (run 37), where the route of the empty database had passed. The wires
-# of that pin's net are then taken off, and the route starts again. Should the
-# same pin stop it again, its cell is moved along its row by the fewest free
-# sites and its nets follow in the incremental global route. At most five
-# attempts are made.
-set route_command [list detailed_route -output_drc $out_dir/route_eco_drc.rpt -droute_end_iter $route_eco_iterations -verbose 1]
-set stopped_pins {}
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -variable route_log $route_command} message]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
-    error "route_eco: detailed route failed: $message"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-    error "route_eco: detailed route failed at $inst_name/$pin_name, which is not in the design"
-  }
-  if {"$inst_name/$pin_name" ni $stopped_pins} {
-    lappend stopped_pins "$inst_name/$pin_name"
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Leave the detailed route to the last session
+# Started on the routed cluster, the detailed route reroutes every net, not
+# only the changed ones (45,220 violations after its first pass, 33 minutes,
+# in run 41), so it costs about as much as the first route and runs once.
+# The nets changed here keep their new global routes, and the next session
+# reads them without parasitics.
+
+if {$::env(ECO_SESSION) eq [lindex $route_eco_sessions end]} {
+  # Route the changed nets in detail
+  # The router can stop with DRT-1231 at a pin that the repair did not touch,
+  # where the pin reaches a few nanometres into a worker's box and none of its
+  # access points lies inside it. On the routed database this happened in the
+  # first pass at the scan-enable pin of an untouched register, 5 nm inside the
+  # box (run 37), where the route of the empty database had passed. The wires
+  # of that pin's net are then taken off, and the route starts again. Should the
+  # same pin stop it again, its cell is moved along its row by the fewest free
+  # sites and its nets follow in the incremental global route. At most five
+  # attempts are made.
+  set route_command [list detailed_route -output_drc $out_dir/route_eco_drc.rpt -droute_end_iter $route_eco_iterations -verbose 1]
+  set stopped_pins {}
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -variable route_log $route_command} message]
+    if {!$failed} {
+      break
     }
-    puts "route_eco: no access point at $inst_name/$pin_name, its net's wires taken off, route again"
-    continue
+    if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
+      error "route_eco: detailed route failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      error "route_eco: detailed route failed at $inst_name/$pin_name, which is not in the design"
+    }
+    if {"$inst_name/$pin_name" ni $stopped_pins} {
+      lappend stopped_pins "$inst_name/$pin_name"
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "route_eco: no access point at $inst_name/$pin_name, its net's wires taken off, route again"
+      continue
+    }
+    set place [free_place $inst]
+    if {![llength $place]} {
+      error "route_eco: detailed route failed again at $inst_name/$pin_name, whose cell has no free place beside it"
+    }
+    set_routing_layers -signal $route_global_signal_layers -clock $clock_layers
+    global_route -start_incremental
+    $inst setLocation {*}$place
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_eco_$attempt.rpt
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    check_placement
+    puts [format "route_eco: no access point at %s/%s again, its cell moved to (%.3f, %.3f) um, route again" \
+      $inst_name $pin_name [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
   }
-  set place [free_place $inst]
-  if {![llength $place]} {
-    error "route_eco: detailed route failed again at $inst_name/$pin_name, whose cell has no free place beside it"
-  }
-  set_routing_layers -signal $route_global_signal_layers -clock $clock_layers
-  global_route -start_incremental
-  $inst setLocation {*}$place
-  global_route -end_incremental -congestion_report_file $out_dir/congestion_eco_$attempt.rpt
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  check_placement
-  puts [format "route_eco: no access point at %s/%s again, its cell moved to (%.3f, %.3f) um, route again" \
-    $inst_name $pin_name [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
+  puts "route_eco: $mode at [join $corners +] done"
+} else {
+  puts "route_eco: $mode at [join $corners +] repaired, detailed route left to the last session"
 }
 write_db $database
-puts "route_eco: $mode at [join $corners +] done"

@@ -12,3 +12,7 @@ set eco_hold_guard 40
 # clocks defined beside the functional ones, the ECO read -6,234.5 ps of
 # setup slack after the swap in run 22, which sign-off's modes did not show.
 set eco_mode func
+
+# The inverter that drives a failing output port's buffer from its register
+# in the repair on the routed database
+set route_port_inverter INVx3_ASAP7_75t_SL

@@ -69,6 +69,46 @@ foreach inst [$block getInsts] {
 }
 puts "route_eco: [llength $fixed_nets] nets of dont-touch cells kept out of the repair"
 
+# Keep hold repair off the link inputs that the tree stage leaves alone
+# As in the tree stage's hold sessions, the test-mode budgets of the links on
+# shift_phase1 to shift_phase3 count from the clock's source edge, and the
+# misses they show are not paths of the layout. Repaired here, the shift
+# session put 10,211 hold buffers on them (run 41). Each port is followed
+# through its buffers to the tile pin.
+set link_nets {}
+if {[dict exists $cts_hold_untouched $mode]} {
+  foreach bterm [$block getBTerms] {
+    set named 0
+    foreach pattern [dict get $cts_hold_untouched $mode] {
+      if {[string match $pattern [$bterm getName]]} {
+        set named 1
+      }
+    }
+    if {!$named || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend link_nets $net
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+puts "route_eco: [llength $link_nets] link input nets kept out of the repair in $mode"
+
 # Global route settings of the global route stage
 # Without them the incremental global route ran on the stock layer reserve
 # and routing layers, and had not ended after 25 minutes on 4,314 nets (run 37).
@@ -186,7 +226,7 @@ if {[lindex $corners 0] eq "SS"} {
   drive_ports_from_registers
 }
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
-foreach net [concat $clock_nets $fixed_nets] {
+foreach net [concat $clock_nets $fixed_nets $link_nets] {
   $net setDoNotTouch 0
 }
 

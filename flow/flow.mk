@@ -27,7 +27,7 @@ REPORT_SCRIPTS := flow/report.tcl scripts/layout_image.py
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pdn.tcl scripts/flow_db.py scripts/insert_scan.py \
   scripts/place_macros.py scripts/place_pins.py
 
-.PHONY: synth-tile floorplan-tile place-tile scan-tile cts-tile route-tile final-tile views-tile synth-cluster floorplan-cluster place-cluster scan-cluster cts-cluster route-cluster final-cluster \
+.PHONY: synth-tile floorplan-tile place-tile scan-tile cts-tile route-tile final-tile views-tile synth-cluster floorplan-cluster place-cluster scan-cluster cts-cluster route-cluster final-cluster picture-cluster \
   ir-grid-cluster ci-flow check-floorplan check-floorplan-bad check-chain-ends-bad flow-force
 .DELETE_ON_ERROR:
 
@@ -308,6 +308,15 @@ $(CLUSTER)/3_place/figures.txt: $(CLUSTER)/3_place/report.stamp
 	$(call flow_step,rdc_cluster,$(OPENROAD) -no_init -exit flow/report.tcl,$(@D)/3_2_report.log)
 	@grep -E '^Total ' $(@D)/3_2_report.log | sed 's/^Total */report: routing demand and overflow  /'
 	$(call flow_step,rdc_cluster,$(KLAYOUT_PYTHON) scripts/layout_image.py $(@D)/3_place.def $(@D)/rdc_cluster.png $(IMAGE_LEFS) $(TILE)/views/rdc_tile.lef,$(@D)/3_3_image.log)
+
+# Routed cluster picture with the strip's regions and the clock trunk
+# The global placement lifts the regions, so their boxes come from the floorplan.
+$(CLUSTER)/final/rdc_cluster.png: $(CLUSTER)/final/rdc_cluster.odb $(CLUSTER)/2_floorplan/2_floorplan.odb \
+  scripts/region_boxes.py scripts/layout_image.py
+	$(call flow_step,rdc_cluster,$(OPENROAD) -python -exit scripts/region_boxes.py $(CLUSTER)/2_floorplan/2_floorplan.odb $(@D)/regions.txt,$(@D)/6_4_regions.log)
+	$(call flow_step,rdc_cluster,$(KLAYOUT_PYTHON) scripts/layout_image.py $(@D)/rdc_cluster.def $@ $(IMAGE_LEFS) $(TILE)/views/rdc_tile.lef --regions $(@D)/regions.txt --clock,$(@D)/6_5_image.log)
+
+picture-cluster: $(CLUSTER)/final/rdc_cluster.png
 
 # Continuous integration: the tile through global placement
 # It fails on an unconstrained endpoint or an unconnected supply (in the

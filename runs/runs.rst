@@ -441,3 +441,13 @@ the placement report, or of the routing stage where the row says so.
      - 0 judged markers (``signoff`` drc)
      - 113.94 um square; routed wire 159,208 um
      - SIGNOFF PASS, 28 checks passed; 56 minutes; figures in ``runs/signoff.csv``, which until then held run 31's
+   * - 43
+     - cluster
+     - repair on run 41's routed database through ``make`` at ``56219e1`` and ``adb71b2`` (func at SS and FF, then shift at SS and FF with the detailed route), then fill
+     - func -101.5 before the repair (SS, extracted, tree nets renamed), +1.5 after the setup repair (estimate)
+     - not read
+     - func FF -100.9 before, +5.0 after the hold repair; shift SS -395.6 and FF -315.8 at the link inputs on phases 1 to 3, left alone
+     - 0 (incremental global routes)
+     - detailed route of the repair not finished when recorded (func session's first route: 45,220 violations after its first pass, a complete reroute)
+     - 501.768 x 346.14 um; 837 + 547 buffers in func, 441 in shift
+     - 62 tree nets renamed apart from their buffers (their parasitics were dropped before); ``s_axil_phase`` driven from its register through one inverter; DRT-1231 at ``loader_address[37]``'s ``SI`` at 80% of the first pass in both routes, passed after its net's wires were taken off; the detailed route reroutes every net (see the cluster back-end record, Eleventh pass)

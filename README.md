@@ -11,22 +11,15 @@ BF16 compute unit with FP32 accumulation and a memory unit of eight
 
 ![Routed tile](runs/rdc_tile_routed.png)
 
-The tile is signed off: a full `signoff` run on the tile that `make`
-built ended in SIGNOFF PASS (run 37, 29 checks, with the shift mode's
-scan-enable case on the scan flip-flops' `SE` pins), and every own check
-passed. Run 42 repeated the run on the same tile with `--record` (SIGNOFF
-PASS, 28 checks), so `runs/signoff.csv` holds its figures. The cluster is not signed off. Its last full `signoff` run (run 22
-in `runs/runs.rst`) ended in SIGNOFF FAIL: 14 checks pass, lvs fails on
-2,091 shorts from a detailed route of one pass, and every other miss stands
-in `signoff/pending` with its figure. Since then the cluster's detailed
-route runs to the end: run 37 ended with no router violation after 22
-passes in 3 hours 45 minutes. Its repair on the routed database has not yet
-finished (the router stops at a pin on the edge of one of its boxes), so it
-has no final database or sign-off run. Run 41, with the chain-end
-constraints and the memory core clocked in quarters of equal load, reached
-its global route at -42.1 ps of setup and -3.7 ps of hold with no overflow,
-and its detailed route ended with no router violation after 9 passes in
-3 hours 50 minutes; it is not yet repaired or judged.
+The tile is signed off: a full `signoff` run on the tile that `make` built
+ended in SIGNOFF PASS (run 37, 29 checks), every own check passed, and run
+42 repeated the run with `--record` (SIGNOFF PASS, 28 checks), so
+`runs/signoff.csv` holds its figures. The cluster is not signed off. Its
+last full `signoff` run (run 22) ended in SIGNOFF FAIL after a detailed
+route of one pass, and every miss stands in `signoff/pending`. The cluster
+now routes to the end (run 41: no router violation after 9 passes) and is
+being repaired on its routed database (run 43); it has no final database or
+`signoff` run yet.
 The RTL is frozen. The table gives the targets of the specification
 against what has been measured, each with the run that measured it.
 
@@ -104,117 +97,63 @@ line and branch coverage at both levels beside the bench and the mutants.
 ## Open
 
 Every miss of the cluster's `signoff` run and own checks stands in
-`signoff/pending` with its figure. The causes, in the order of the work
-they need:
+`signoff/pending` with its figure. The cluster has had no `signoff` run on
+a routed database since run 22, whose detailed route ended after one pass.
+What stands open, in the order of the work it needs:
 
-- The routed cluster of runs 22 and 23 ended its detailed route after one
-  pass: 40,221 router violations, 2,091 layout shorts (lvs), the routing
-  check's 4,142 shorts and most of the 1,894 judged DRC markers, most on
-  `M2` in the strip. The flow now routes until no marker is left. With the
-  strip regions and less reserve on `M2`, `M4` and `M6` the global route
-  ends in 3 to 11 minutes with no overflow (runs 32 and 33), and run 37's
-  detailed route of run 36's global route ended with no router violation
-  after 22 passes in 3 hours 45 minutes (54,798 after the first, 9,594
-  after the third; peak 33.3 GB on 14 threads). So a `make signoff` from
-  an empty build folder takes longer than one working session on this
-  machine, and none has been run on the cluster since run 22. The densest
-  part of the strip's route lies in the control and loader boxes beside the
-  AXI4 pins (runs 38 and 39); spreading the AXI4 pins and halving those
-  boxes' fill cut the global route's wire by 10.5% and its densest square
-  by 11%, not yet routed in detail.
-- Repair after the route: runs 22 and 23 had none (1,741 pins over the slew
-  limit at SS and hold at FF -58.7 ps in `signoff`, run 23). On run 37's
-  routed database, extracted, func read -208.5 ps of setup at SS and
-  -133.1 ps of hold at FF with 2,666 pins over the slew limit before the
-  repair; the func session's `repair_design` added 1,375 buffers, its setup
-  repair reached -62.4 ps (at `s_axil_phase`) and its hold repair added 435
-  buffers. The incremental global route of the changed nets, which had not
-  ended in 1 hour 52 minutes while the script took their wires off itself,
-  now takes 8 seconds with the wires left to it. The detailed route of the
-  changed nets then stopped at 30% of its first pass with DRT-1231 at an
-  untouched register's scan-enable pin, whose shape reaches 5 nm into one of
-  the router's boxes. The script now takes that net's wires off and routes
-  again (moving the cell if the pin stops it twice); this has not yet run
-  (the cluster back-end record, Tenth pass).
-- Cluster setup at SS: -220.8 ps in run 23 at the clock-gate enables of
-  stream port 1, fed from tile (0,1) through logic that the placement
-  spreads across the whole strip. The strip is now placed in regions by
-  unit (`runs/strip_regions.rst`), after two attempts that failed in the
-  global placer; run 27, the first flow run with them, reached placement
-  only (-62.4 ps at `s_axil_phase`, short-route overflow 7,602 against
-  18,600 without regions). Run 33 reads -144.3 ps on its global route
-  (flow mode, SS), at the `scan_out` registers, stream port 0 and
-  `s_axil_phase`, and run 36, with the new clock structure, -113.6 ps.
-  The `scan_out` registers' misses came from the chain ends' half-cycle hop
-  from tile (r,3), which carries no data in the functional mode; the
-  constraints now leave its setup unchecked on `clk`, which
-  `scripts/check_chain_ends.py` proves on every stitched cluster. Run 41
-  reads -36.1 ps after the tree stage's repair and -42.1 ps on its global
-  route, at the vector-store step counters, `m_axi_arready` and
-  `s_axil_phase` (-18.2 ps).
-- Insertion delay: run 23's routed tree missed the plan's split (tile
-  pins 386.6 to 463.7 ps against 270, `clk` 744.1 ps flat against 600,
-  `clk_ctrl` 762.4 ps against 700). The global router had closed `M7` over
-  the tiles, so each crossing to an upper tile went round a channel; the
-  global routes now run up to `M8` with no `M8` capacity and the crossings
-  lie on `M7`. In run 25's tree stage the tile pins read 297.8 to 319.2 ps
-  and the shared registers 539.2 ps on a global route estimate, not yet
-  extracted. Run 30, rebuilt from an empty build folder on the same files, put
-  the tile pins at 402.5 to 428.4 ps and the registers at 569.5 ps on the
-  placement estimate, because the latest tile pin before the balance
-  (428.4 ps) already came after the registers less the tile's latency. Run 33, on the global route's offsets, put them at 341.6 to 367.7 ps and the registers at 522.9 ps. The tree stage now builds the specification's clock structure (root
-  buffer, H trunk with M7 crossings, one tree per strip region). In its
-  trials on run 31's placement (run 35) the tile pins read 264.1 to
-  279.6 ps at SS and 184.2 to 203.5 ps at FF on the placement estimate,
-  the strip registers spread -41.5 to +49.0 ps around the tile registers'
-  mean against a 30 ps window, and the tree stage with its hold sessions
-  took 18 minutes; run 36 built it through `make` with the same figures,
-  and its global route reads -113.6 ps of setup. A second review of the
-  built structure (design review rows 39 to 44) found the 30 ps window out
-  of reach of the region trees as built and, with the floorplan of runs 38
-  to 40, the memory core's third quarter 85.6 ps late and its latest
-  register at 630.2 ps against 600. The quarters are now split by clock load:
-  run 41's strip registers clock -20.9 to +70.5 ps from the tile registers'
-  mean, the latest at 567.7 ps, on the placement estimate. It has not been
-  extracted.
-- Test-mode port budgets: the links are now budgeted against the phase of
-  the tiles they meet. No cluster register runs on `shift_phase1` to
-  `shift_phase3`, so those budgets count from the clock's source edge while
-  the tile registers clock a trunk and a tile tree later, which reads as a
-  hold miss at the link inputs (about 310 ps at FF). The flow keeps hold
-  repair off those inputs in the test modes. The cause is the budget's
-  reference: `signoff`'s `at_mean_arrival` leaves hardened blocks out of a
-  clock's mean arrival, and on those phases every register lies in a tile.
-  Its hold items in shift and capture stand in `signoff/pending` as a
-  `tool:` row, and the project's flat timing check, which times the tile
-  registers themselves, stands in for them. Until run 33 the test-mode sessions kept only the
-  nets next to the port out, and buffered the rest of the path to the tile
-  pin (up to 29 buffers, -666.7 ps of functional setup in run 32).
-- Shift timing behind clock gates: until this change the shift mode's case
-  on the scan enable also held the clock gates' `SE` pins at 1, and the
-  timer then passed only the falling clock edge through the kit's clock
-  gate, so registers behind a gate were not timed in shift (cluster: 5 of
-  200 sampled scan inputs timed; tile: 2,920 of 3,831). The case now goes on
-  the scan flip-flops' `SE` pins only. The tile's `signoff` timing checks
-  pass with it at the same figures. At the cluster the shift session at FF
-  now repairs the scan inputs (17,025 hold buffers in run 36), which the
-  capture session had been repairing alone.
-- The `rtl` check of run 22 found 2,332 registers that it could not match,
-  because synthesis widened two register arrays into two-word memories.
-  Synthesis now keeps each memory's width (`memory -nowiden`). The check
-  passes on run 31's stitched placement made so; it has not been run on a
-  final netlist.
-- The `clocks` check misses port skew by 1.2 ps and clock slew at TT on 96
-  clock pins of the shared tree.
+- Repair and sign-off of the routed cluster. Run 41's detailed route ended
+  with no router violation after 9 passes in 3 hours 50 minutes. Its repair
+  on the routed database (run 43) reads the extracted wires, repairs slew,
+  setup and hold in func at SS and FF and hold in shift, and then routes in
+  detail once, because the router reroutes every net when it starts on a
+  routed cluster. Both repair sessions of run 43 have run; its detailed route,
+  the final stage and the cluster's `signoff` run have not yet finished.
+- Time. The cluster's route and the repair's route take about 3 to 4 hours
+  each on 14 threads with a peak of 36 to 42 GB, so a `make signoff` from an
+  empty build folder takes longer than one working session on this machine,
+  and none has been run on the cluster since run 22.
+- Cluster setup at SS. Run 41 read -36.1 ps after the tree stage's repair
+  and -42.1 ps on its global route (vector-store step counters,
+  `m_axi_arready`, `s_axil_phase`). On its extracted routed database, func
+  read -101.5 ps before the repair and +1.5 ps after the setup repair, with
+  `s_axil_phase` now driven from its register through one inverter
+  (`runs/cluster_back_end.rst`, Eleventh pass).
+- Insertion delay. Run 41's strip registers clock -20.9 to +70.5 ps from the
+  tile registers' mean at SS against a 30 ps window, the latest at 567.7 ps
+  (600 allowed), on the placement estimate. The memory core's quarters stay
+  20 to 31 ps late with their delay chains at one cell, the least the tree
+  stage allows. Design review rows 39, 40 and 42 to 44 are not built; row 43
+  (the test phase buffers' slew) bears on the `clocks` check in shift.
+- Test-mode hold at the link inputs on `shift_phase1` to `shift_phase3`
+  (about -396 ps at SS and -316 ps at FF in run 43's shift session).
+  `signoff`'s `at_mean_arrival` leaves hardened blocks out of a clock's mean
+  arrival, and on those phases every register lies in a tile, so the links'
+  budgets count from the clock's source edge while the tile registers clock
+  a trunk and a tile tree later. These items stand in `signoff/pending` as
+  `tool:` rows, the flow keeps hold repair off those inputs, and the
+  project's flat timing check, which times the tile registers themselves,
+  stands in.
+- Parasitics of the tree's nets. The tree stage gives each buffer and its
+  output net one name, and the timer then reads the SPEF node `NAME:INDEX`
+  as a pin of the instance and drops the net's wires (62 clock nets). The
+  repair's extraction renames those nets, so the final database and
+  `signoff` see them right; figures read before run 43 from an extracted
+  cluster lacked them. The tree stage itself is unchanged until the
+  cluster is next rebuilt from its tree, as is the repair script's copy of
+  the tree stage's walk from a link port to its tile pin.
+- The `rtl` check has not been run on a final cluster netlist since
+  synthesis keeps each memory's width (`memory -nowiden`); it passes on run
+  31's stitched placement. The `clocks` check of run 22 missed port skew by
+  1.2 ps and clock slew at TT on 96 clock pins.
+- Cluster IR drop is an estimate (above) until `signoff`'s ir check runs on
+  the repaired database with the bump feed points.
 - The shared logic is 85,049 logic cells against the 48,000 that the locked
-  size allows, because of the storage the specification requires.
-- Four cluster mutants survive (13, 24, 26, 93). `make prove` shows with
-  SymbiYosys that 13 is exactly equivalent and that 24 changes a case the
-  credit protocol never reaches, and that 26 differs only where the
-  specification lets a transfer be completed or discarded. 93 is a real
-  fault in timed hardware that the zero-delay bench cannot show in the
-  functional mode, and it stays a survivor (`runs/bench_and_mutants.rst`,
-  Proofs of the cluster survivors). The same study found that zero-delay
-  simulation of a crossing from `clk` to `clk_ctrl` takes the new value
-  where the hardware takes the old one.
-- CI: `make test` ran in 954 s (`.ci/run`, three lanes of at most four threads, on the machine beside one 4-thread flow run) against the 20 minutes aimed at; the longest targets were the cluster's synthesis and early check (717 s), the cluster mutants (637 s) and the tile's flow check (585 s). At the landing before, with two lanes and the slower bench build, it took 2,526 s.
+  size allows, because of the storage that the specification requires.
+- Cluster mutant 93 survives: it is a real fault in timed hardware that the
+  zero-delay bench cannot show (`runs/bench_and_mutants.rst`, Proofs of the
+  cluster survivors). Mutants 13, 24 and 26 are proved equivalent,
+  unreachable or within the specification's freedom by `make prove`. The
+  same study found that zero-delay simulation of a crossing from `clk` to
+  `clk_ctrl` takes the new value where the hardware takes the old one.
+- Release 1.0 is not made: it needs one `make signoff` from an empty build
+  folder that gives the README's figures.

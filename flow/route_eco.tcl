@@ -299,9 +299,14 @@ proc free_place {inst} {
 }
 
 # Leave the detailed route to the last session
-# Started on the routed cluster, the detailed route reroutes every net, not
-# only the changed ones (45,220 violations after its first pass, 33 minutes,
-# in run 41), so it costs about as much as the first route and runs once.
+# Started on a routed database, the router keeps the wires of every routed
+# net and in its first three passes routes only the nets without wires, but
+# each pass still checks the whole die: on the cluster the first pass took
+# 33 minutes and left 45,220 violations (run 41's repair), and on a clean
+# routed tile a restart with no change at all took a pass as long as the
+# first route's and left 197 spacing markers at clock pins (run 44). Markers
+# stay through those passes (1,048 to 1,062 in the first two passes of a
+# second session on the tile), so the route runs once, in the last session.
 # The nets changed here keep their new global routes, and the next session
 # reads them without parasitics.
 

@@ -448,6 +448,16 @@ the placement report, or of the routing stage where the row says so.
      - not read
      - func FF -100.9 before, +5.0 after the hold repair; shift SS -395.6 and FF -315.8 at the link inputs on phases 1 to 3, left alone
      - 0 (incremental global routes)
-     - detailed route of the repair not finished when recorded (func session's first route: 45,220 violations after its first pass, a complete reroute)
+     - detailed route of the repair lost unfinished with its machine (func session's first route: 45,220 violations after its first pass, 33 minutes)
      - 501.768 x 346.14 um; 837 + 547 buffers in func, 441 in shift
-     - 62 tree nets renamed apart from their buffers (their parasitics were dropped before); ``s_axil_phase`` driven from its register through one inverter; DRT-1231 at ``loader_address[37]``'s ``SI`` at 80% of the first pass in both routes, passed after its net's wires were taken off; the detailed route reroutes every net (see the cluster back-end record, Eleventh pass)
+     - 62 tree nets renamed apart from their buffers (their parasitics were dropped before); ``s_axil_phase`` driven from its register through one inverter; DRT-1231 at ``loader_address[37]``'s ``SI`` at 80% of the first pass in both routes, passed after its net's wires were taken off; the shift session's route was in its second pass when the machine was replaced, and its database, the final stage and the ``signoff`` run were lost (see the cluster back-end record, Eleventh and Twelfth passes; run 44 showed that a restarted route keeps routed wires)
+   * - 44
+     - tile
+     - synthesis to final and views through ``make`` from an empty build folder on a new machine at ``daa5f30``, then a full ``signoff`` run with ``--record`` (``-j 4``)
+     - +17.6 (func, SS, ``signoff``)
+     - 0
+     - +10.3 (FF, ``signoff``)
+     - not read
+     - 0 judged markers (``signoff`` drc)
+     - 113.94 um square; routed wire 159,228 um
+     - SIGNOFF PASS, 28 checks passed, in 21 minutes; build 27 minutes; every own check and bad-input check passed; not bit-identical with run 37's tile (same files, other machine); figures in ``runs/signoff.csv``; a restart of the router on the routed tile kept its wires and left 197 clock-pin spacing markers (see the tile back-end record)

@@ -296,3 +296,86 @@ cells, insertion delay 246.6 ps (SS), 182.6 (TT) and 146.5 (FF) against 280,
 shift IR drop 0.074% (VDD) and 0.070% (VSS), and the shift simulation. The
 run was made without ``--record``, so ``runs/signoff.csv`` still holds the
 figures of run 31.
+
+Rebuild on a new machine (run 44)
+---------------------------------
+
+The build folder of the earlier runs was lost with its machine. On the new
+machine, ``make`` rebuilt the tile from the committed files of ``daa5f30``
+into an empty build folder (synthesis at 17:44, views written at 18:11
+UTC, 27 minutes, the detailed route 16 minutes of it on 12 threads), and
+``make signoff-tile SIGNOFF_FLAGS=--record`` then ran the full sign-off run
+(``-j 4``, 21 minutes, beside the cluster's tree stage):
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 598 s
+   PASS  clocks       15 of 15 items passed, 1057 s
+   PASS  ir           2 of 2 items passed, 988 s
+   PASS  drc          3 of 3 items passed, 1238 s
+   SIGNOFF PASS rdc_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 42 (run 37's tile)
+     - run 44 (rebuilt)
+   * - func setup at SS
+     - +17.0 ps
+     - +17.6 ps
+   * - hold at FF
+     - +9.8 ps
+     - +10.3 ps
+   * - routed wire
+     - 159,208 um
+     - 159,228 um
+   * - power at the workload
+     - 40.589 mW
+     - 40.591 mW
+   * - port skew at SS
+     - 25.2 ps
+     - 25.5 ps
+   * - clock slew at TT
+     - 28.4 ps
+     - 29.1 ps
+   * - static drop, VDD and VSS
+     - 0.353% and 0.365%
+     - 0.353% and 0.365%
+
+No tile input has changed since ``ac71315``, so the two tiles come from the
+same files on two machines at the same thread counts; they are not
+bit-identical, and the cause was not looked into. ``runs/signoff.csv``
+now holds run 44's figures. In the same build, ``make checks-tile`` passed
+every own check (floorplan, SLVT share, insertion delay 247.2 ps at SS,
+183.1 at TT and 147.0 at FF against 280, shift IR drop 0.074% and 0.070%,
+shift simulation of 3,961 bits through all 8 chains), ``make checks-bad``
+saw every own check fail on its bad input, and ``make handoff-tile`` built
+the tile's hand-off views. The regenerated scan map differs from the
+committed one only in its header's database hash.
+
+Restarting the detailed router on a routed tile (run 44)
+---------------------------------------------------------
+
+Whether the installed router keeps a routed database's wires decides what
+a route after a repair costs. The tile's routed database (before fill) was
+read again and routed with no change at all, on 4 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 197.
+   experiment: 197 violations after one pass, 791 s
+
+All 197 markers are metal spacing on M1 and M2 at the pins of clock nets
+(clock gate outputs and the first tree level's nets) against the supply
+rails, where the first route had ended with none. The same read with the
+wires of 40 nets taken off gave 269 after the first pass. The first pass
+of the empty database left 8,231 (5 minutes on 12 threads). So the router
+keeps the wires of routed nets and routes the nets without wires, but a
+pass on the routed tile still takes about as long as a pass of the first
+route, and the restart itself adds markers. The second pass of the
+unchanged tile still had 197 markers at 30%, when it was stopped. The statement in the
+cluster back-end record (Eleventh pass) that the router reroutes every net
+of the routed cluster is corrected there. The experiment's script was run
+by hand and is not part of the flow.

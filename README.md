@@ -11,29 +11,28 @@ BF16 compute unit with FP32 accumulation and a memory unit of eight
 
 ![Routed tile](runs/rdc_tile_routed.png)
 
-The tile is signed off: a full `signoff` run on the tile that `make` built
-ended in SIGNOFF PASS (run 37, 29 checks), every own check passed, and run
-42 repeated the run with `--record` (SIGNOFF PASS, 28 checks), so
+The tile is signed off: on a new machine, `make` rebuilt it from an empty
+build folder and its full `signoff` run with `--record` ended in SIGNOFF
+PASS (run 44, 28 checks, at `daa5f30`), with every own check passed, so
 `runs/signoff.csv` holds its figures. The cluster is not signed off. Its
 last full `signoff` run (run 22) ended in SIGNOFF FAIL after a detailed
 route of one pass, and every miss stands in `signoff/pending`. The cluster
-now routes to the end (run 41: no router violation after 9 passes) and is
-being repaired on its routed database (run 43); it has no final database or
-`signoff` run yet.
+routes to the end (run 41: no router violation after 9 passes), but the
+repair on its routed database (run 43) was lost unfinished with its
+machine, and the cluster has no final database or `signoff` run since.
 The RTL is frozen. The table gives the targets of the specification
 against what has been measured, each with the run that measured it.
 
 ## Targets and results
 
-Tile figures are from run 37's sign-off run on the tile that `make` built
-at `45a7e97` (`runs/tile_back_end.rst`); the tile was last built by `make
-signoff` from an empty build folder in run 31. Cluster figures are from its
+Tile figures are from run 44's sign-off run on the tile that `make` built
+from an empty build folder at `daa5f30` (`runs/tile_back_end.rst`). Cluster figures are from its
 fourth pass (`runs/cluster_back_end.rst`), built by `make` from the stages of
 its third, unless the row names a later run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +17.0 ps (func, SS), hold +9.8 ps (FF) | run 37, `runs/tile_back_end.rst` |
+| core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +17.6 ps (func, SS), hold +10.3 ps (FF) | run 44, `runs/tile_back_end.rst` |
 | core clock at SS, cluster | 1,111 ps | `signoff` slack passes 21 of 45 items: func setup -231.5 ps at SS (147 endpoints), func hold -25.7 ps at FF (857 endpoints); shift setup -2.6 ns at link inputs and -2.3 ns at link outputs | `runs/cluster_back_end.rst` |
 | sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.785 of 8 lane operations per cycle (97.3%), `LANES` = 1 | `signoff` bench, `runs/bench_and_mutants.rst` |
 | tile size | about 28,000 cells, 8 SRAMs | 25,394 cells after synthesis, 27,712 placed | `signoff` size |
@@ -41,16 +40,16 @@ its third, unless the row names a later run.
 | tile outline | near-square, aspect <= 1.3, 52% | 113.94 um square, 52.2% | `signoff` placement, `check_floorplan` |
 | cluster outline | two rows of four tiles above a strip, channels <= 12 um | 501.768 x 346.14 um (173,682 um2), strip 100.20 um, channels 10 um | cluster floorplan |
 | SLVT share | at most 32% of cells | tile 9.1% routed; cluster with its tiles 9.0% routed | `check_vt_mix`, synthesis report |
-| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 246.6 ps at SS (run 37); cluster at SS: tile pins 369.8 to 477.2 ps, `clk` 744.9 ps flat, `clk_ctrl` 759.4 ps | `check_clock_tree` |
+| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 247.2 ps at SS (run 44); cluster at SS: tile pins 369.8 to 477.2 ps, `clk` 744.9 ps flat, `clk_ctrl` 759.4 ps | `check_clock_tree` |
 | static IR drop, functional | 3% per rail at 1.25 times the workload's power, both levels together | estimate only: the redesigned cluster grid reads 1.28% (VDD) and 1.27% (VSS) grid-only with the tiles' measured power raised by 1.25 and fed from the bumps, 1.72% and 1.73% with the tile's drop; the grid of runs 22 and 23 read 4.32% and 4.77% in the same estimate; not yet judged by `signoff` ir with the bump feed points on a routed database | `make ir-grid-cluster`, `runs/cluster_grid_drop.rst`, `runs/ir_drop.rst` |
 | static IR drop, shift | 3% per rail, every chain toggling | 0.473% (VDD) and 0.516% (VSS): cluster 0.399% and 0.446%, tile 0.074% and 0.070% | run 23 `check_shift_ir` of the cluster, with the tile's own check |
-| static IR drop, tile share | 0.4% at the workload's power | 0.353% (VDD) and 0.365% (VSS) at 40.59 mW, so 0.047% and 0.035% in hand | run 22 `signoff` ir of the tile |
+| static IR drop, tile share | 0.4% at the workload's power | 0.353% (VDD) and 0.365% (VSS) at 40.59 mW, so 0.047% and 0.035% in hand | run 44 `signoff` ir of the tile |
 | scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 452 lockup latches where chains change clock | `stitch_scan`, `check_floorplan` |
 | shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster passes (57,937 bits at `scan_out`, 57,679 registers at the mid-run probe) | `tests/scan/run_scan.py` |
 | four-state reset check | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, in CI | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 caught | tile 30 and 20, cluster 27 and 19 | `runs/bench_and_mutants.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (29 checks, run 37); cluster: run 22, SIGNOFF FAIL with 14 checks passed, lvs failed and 10 open, misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks, run 44); cluster: run 22, SIGNOFF FAIL with 14 checks passed, lvs failed and 10 open, misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
 
 ## Documents
 
@@ -103,15 +102,20 @@ What stands open, in the order of the work it needs:
 
 - Repair and sign-off of the routed cluster. Run 41's detailed route ended
   with no router violation after 9 passes in 3 hours 50 minutes. Its repair
-  on the routed database (run 43) reads the extracted wires, repairs slew,
-  setup and hold in func at SS and FF and hold in shift, and then routes in
-  detail once, because the router reroutes every net when it starts on a
-  routed cluster. Both repair sessions of run 43 have run; its detailed route,
-  the final stage and the cluster's `signoff` run have not yet finished.
-- Time. The cluster's route and the repair's route take about 3 to 4 hours
-  each on 14 threads with a peak of 36 to 42 GB, so a `make signoff` from an
-  empty build folder takes longer than one working session on this machine,
-  and none has been run on the cluster since run 22.
+  on the routed database (run 43) read the extracted wires and repaired
+  slew, setup and hold in func and hold in shift, but its detailed route
+  was lost unfinished with its machine. On the new machine, `make` rebuilt
+  the cluster from an empty build folder (run 45, `runs/cluster_back_end.rst`,
+  Twelfth pass); the repair, final stage and `signoff` run are still to run
+  on it.
+- Time. A `make signoff` from an empty build folder takes longer than one
+  working session on this machine: the cluster takes about 75 minutes to its
+  global route, 3 hours 50 minutes to route in detail on 14 threads, and the
+  repair's detailed route costs passes as long as the first route's, since
+  each pass checks the whole die even where the router keeps the routed
+  wires (run 44); the cluster's `signoff` run took about 3 hours 40 minutes
+  in run 22. Make's stages resume from the build folder, so the run can go
+  on across sessions only where the build folder outlives the session.
 - Cluster setup at SS. Run 41 read -36.1 ps after the tree stage's repair
   and -42.1 ps on its global route (vector-store step counters,
   `m_axi_arready`, `s_axil_phase`). On its extracted routed database, func

@@ -461,3 +461,13 @@ the placement report, or of the routing stage where the row says so.
      - 0 judged markers (``signoff`` drc)
      - 113.94 um square; routed wire 159,228 um
      - SIGNOFF PASS, 28 checks passed, in 21 minutes; build 27 minutes; every own check and bad-input check passed; not bit-identical with run 37's tile (same files, other machine); figures in ``runs/signoff.csv``; a restart of the router on the routed tile kept its wires and left 197 clock-pin spacing markers (see the tile back-end record)
+   * - 45
+     - cluster
+     - synthesis to detailed route through ``make`` from the empty build folder of run 44 at ``daa5f30``
+     - -36.1 after the tree stage's repair (func, SS, placement); -35.4 (global route, flow mode, SS)
+     - not read
+     - -3.5 (global route, flow mode, SS); tree stage -339.1 (shift and capture, FF) and -424.6 (SS) at the link inputs on phases 1 to 3
+     - 0 (global route)
+     - 46,379, 8,272, 6,038, 267 and 63 router violations after the first five passes (run 41: 45,384, 8,336 and 5,896 after three); the sixth pass was still running when recorded
+     - 501.768 x 346.14 um
+     - global route after 75 minutes from synthesis; route peak 36.4 GB on 14 threads; no repair, final stage or ``signoff`` run (see the cluster back-end record, Twelfth pass)

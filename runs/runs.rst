@@ -470,4 +470,4 @@ the placement report, or of the routing stage where the row says so.
      - 0 (global route)
      - 46,379, 8,272, 6,038, 267 and 63 router violations after the first five passes (run 41: 45,384, 8,336 and 5,896 after three); the sixth pass was still running when recorded
      - 501.768 x 346.14 um
-     - global route after 75 minutes from synthesis; route peak 36.4 GB on 14 threads; no repair, final stage or ``signoff`` run (see the cluster back-end record, Twelfth pass)
+     - global route 71 minutes after the build started, tile included; route peak 36.4 GB on 14 threads; no repair, final stage or ``signoff`` run (see the cluster back-end record, Twelfth pass)

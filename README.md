@@ -109,7 +109,7 @@ What stands open, in the order of the work it needs:
   Twelfth pass); the repair, final stage and `signoff` run are still to run
   on it.
 - Time. A `make signoff` from an empty build folder takes longer than one
-  working session on this machine: the cluster takes about 75 minutes to its
+  working session on this machine: the cluster takes about 71 minutes to its
   global route, 3 hours 50 minutes to route in detail on 14 threads, and the
   repair's detailed route costs passes as long as the first route's, since
   each pass checks the whole die even where the router keeps the routed

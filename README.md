@@ -106,8 +106,9 @@ What stands open, in the order of the work it needs:
   slew, setup and hold in func and hold in shift, but its detailed route
   was lost unfinished with its machine. On the new machine, `make` rebuilt
   the cluster from an empty build folder (run 45, `runs/cluster_back_end.rst`,
-  Twelfth pass); the repair, final stage and `signoff` run are still to run
-  on it.
+  Twelfth pass) up to its detailed route, which had 63 router violations
+  left after five passes and was still running when recorded; the repair,
+  final stage and `signoff` run are still to run on it.
 - Time. A `make signoff` from an empty build folder takes longer than one
   working session on this machine: the cluster takes about 71 minutes to its
   global route, 3 hours 50 minutes to route in detail on 14 threads, and the

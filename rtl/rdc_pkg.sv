@@ -118,21 +118,25 @@ package rdc_pkg;
 endpackage
 
 // Assertion guard
-// A module judges its assertions only after it has seen its own reset. A shift
-// loads arbitrary state, so scan_en clears the flag as soon as it rises, and
-// the assertions wait for the next reset. The clear does not wait for the
-// module's own clock, because another column may shift while this one has no
-// edge. The flag is simulation state cleared at time zero, so a random
-// register start cannot set it. Expand the macro only in code that synthesis
-// skips.
+// A module judges its assertions only after it has seen its own reset in the
+// functional mode. The test modes load any state and let the link inputs take
+// any value, so the cluster's test_mode and the module's scan_en clear the
+// flag, and the assertions wait for the next reset after test_mode falls. The
+// clear does not wait for the module's clock, because the sampled scan_en stays
+// low in capture and for the first test_clk edges of a shift, and a column's
+// clock can rise in the same instant as test_mode. test_mode is read by an
+// upward name, because Verilator updates a package variable that copies it only
+// after that edge. The flag is simulation state cleared at time zero, so a
+// random register start cannot set it. Expand the macro only in code that
+// synthesis skips, and only in modules inside rdc_cluster.
 `define RDC_CHECKING(checking, clk, reset, scan_en) \
   bit checking``_armed = 1'b0; \
   logic checking; \
-  always_ff @(posedge clk or posedge scan_en) begin \
-    if (scan_en) begin \
+  always_ff @(posedge clk or posedge scan_en or posedge rdc_cluster.test_mode) begin \
+    if (scan_en || rdc_cluster.test_mode) begin \
       checking``_armed <= 1'b0; \
     end else if (reset) begin \
       checking``_armed <= 1'b1; \
     end \
   end \
-  assign checking = checking``_armed && !reset;
+  assign checking = checking``_armed && !reset && !rdc_cluster.test_mode;

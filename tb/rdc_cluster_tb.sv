@@ -71,6 +71,8 @@ module rdc_cluster_tb;
   // Clocks, resets and test pins
   logic        clk = 0;
   logic        test_clk = 0;
+  bit          clk_stopped = 0;
+  bit          test_clk_running = 0;
   logic        rst_n = 0;
   logic        lite_rst_n = 0;
   logic        test_mode = 0;
@@ -108,6 +110,28 @@ module rdc_cluster_tb;
   logic         m_axi_rlast;
   logic         m_axi_rvalid;
   logic         m_axi_rready;
+
+  // AXI4 inputs as the memory model drives them, and as a test may drive them instead
+  logic          memory_awready;
+  logic          memory_wready;
+  logic [3:0]    memory_bid;
+  logic [1:0]    memory_bresp;
+  logic          memory_bvalid;
+  logic          memory_arready;
+  logic [3:0]    memory_rid;
+  logic [255:0]  memory_rdata;
+  logic [1:0]    memory_rresp;
+  logic          memory_rlast;
+  logic          memory_rvalid;
+
+  localparam int AXI_INPUT_BITS = 274;
+  logic [AXI_INPUT_BITS-1:0] override_axi = '0;
+  bit                        axi_override = 0;
+
+  assign {m_axi_awready, m_axi_wready, m_axi_bid, m_axi_bresp, m_axi_bvalid, m_axi_arready, m_axi_rid, m_axi_rdata,
+          m_axi_rresp, m_axi_rlast, m_axi_rvalid} =
+    axi_override ? override_axi : {memory_awready, memory_wready, memory_bid, memory_bresp, memory_bvalid, memory_arready,
+                                   memory_rid, memory_rdata, memory_rresp, memory_rlast, memory_rvalid};
 
   // AXI4-Lite slave
   logic [11:0] s_axil_awaddr = '0;
@@ -151,6 +175,11 @@ module rdc_cluster_tb;
   logic                peer_ctl_credit [LINKS];
   logic                peer_up [LINKS];
   logic [LINKS-1:0]    peer_reset = '1;
+
+  // Link inputs that a test drives in place of the peer models
+  localparam int LINK_INPUT_BITS = VEC_BITS + 47;
+  logic [LINK_INPUT_BITS-1:0] override_inputs [LINKS];
+  bit                         link_override = 0;
   bit                  link_checks = 1;
 
   // Flits to and from the peer models, exchanged between clk edges
@@ -578,15 +607,15 @@ module rdc_cluster_tb;
     .awsize(m_axi_awsize),
     .awburst(m_axi_awburst),
     .awvalid(m_axi_awvalid),
-    .awready(m_axi_awready),
+    .awready(memory_awready),
     .wdata(m_axi_wdata),
     .wstrb(m_axi_wstrb),
     .wlast(m_axi_wlast),
     .wvalid(m_axi_wvalid),
-    .wready(m_axi_wready),
-    .bid(m_axi_bid),
-    .bresp(m_axi_bresp),
-    .bvalid(m_axi_bvalid),
+    .wready(memory_wready),
+    .bid(memory_bid),
+    .bresp(memory_bresp),
+    .bvalid(memory_bvalid),
     .bready(m_axi_bready),
     .arid(m_axi_arid),
     .araddr(m_axi_araddr),
@@ -594,19 +623,19 @@ module rdc_cluster_tb;
     .arsize(m_axi_arsize),
     .arburst(m_axi_arburst),
     .arvalid(m_axi_arvalid),
-    .arready(m_axi_arready),
-    .rid(m_axi_rid),
-    .rdata(m_axi_rdata),
-    .rresp(m_axi_rresp),
-    .rlast(m_axi_rlast),
-    .rvalid(m_axi_rvalid),
+    .arready(memory_arready),
+    .rid(memory_rid),
+    .rdata(memory_rdata),
+    .rresp(memory_rresp),
+    .rlast(memory_rlast),
+    .rvalid(memory_rvalid),
     .rready(m_axi_rready)
   );
 
   // Pause the link checks from test mode to the end of the next core reset, because shifting may load any value
   bit link_reset_seen = 0;
 
-  always @(posedge clk) begin
+  always @(posedge clk or posedge test_mode) begin
     if (test_mode) begin
       if (link_checks) note("link checks paused until the next core reset");
       link_checks = 0;
@@ -621,6 +650,24 @@ module rdc_cluster_tb;
   end
 
   for (genvar p = 0; p < LINKS; p++) begin : links
+    logic                model_vec_valid;
+    logic [VEC_BITS-1:0] model_vec_data;
+    logic                model_sca_valid;
+    logic [31:0]         model_sca_data;
+    logic                model_ctl_valid;
+    logic [7:0]          model_ctl_token;
+    logic                model_vec_credit;
+    logic                model_sca_credit;
+    logic                model_ctl_credit;
+    logic                model_up;
+    logic [LINK_INPUT_BITS-1:0] model_inputs;
+
+    assign model_inputs = {model_vec_valid, model_vec_data, model_sca_valid, model_sca_data, model_ctl_valid,
+                           model_ctl_token, model_vec_credit, model_sca_credit, model_ctl_credit, model_up};
+    assign {peer_vec_valid[p], peer_vec_data[p], peer_sca_valid[p], peer_sca_data[p], peer_ctl_valid[p],
+            peer_ctl_token[p], peer_vec_credit[p], peer_sca_credit[p], peer_ctl_credit[p], peer_up[p]} =
+      link_override ? override_inputs[p] : model_inputs;
+
     rdc_link_peer peer (
       .clk(clk),
       .reset(peer_reset[p]),
@@ -636,16 +683,16 @@ module rdc_cluster_tb;
       .sca_credit_in(cluster_sca_credit[p]),
       .ctl_credit_in(cluster_ctl_credit[p]),
       .up_in(cluster_up[p]),
-      .vec_valid_out(peer_vec_valid[p]),
-      .vec_data_out(peer_vec_data[p]),
-      .sca_valid_out(peer_sca_valid[p]),
-      .sca_data_out(peer_sca_data[p]),
-      .ctl_valid_out(peer_ctl_valid[p]),
-      .ctl_token_out(peer_ctl_token[p]),
-      .vec_credit_out(peer_vec_credit[p]),
-      .sca_credit_out(peer_sca_credit[p]),
-      .ctl_credit_out(peer_ctl_credit[p]),
-      .up_out(peer_up[p]),
+      .vec_valid_out(model_vec_valid),
+      .vec_data_out(model_vec_data),
+      .sca_valid_out(model_sca_valid),
+      .sca_data_out(model_sca_data),
+      .ctl_valid_out(model_ctl_valid),
+      .ctl_token_out(model_ctl_token),
+      .vec_credit_out(model_vec_credit),
+      .sca_credit_out(model_sca_credit),
+      .ctl_credit_out(model_ctl_credit),
+      .up_out(model_up),
       .send_ready(peer_send_ready[p]),
       .send_data(peer_send_data[p]),
       .send_enable(peer_send_enable[p]),
@@ -664,7 +711,7 @@ module rdc_cluster_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     forever begin
-      clk = 1;
+      clk = !clk_stopped;
       #((period_ps / 2) * 1ps);
       clk = 0;
       #((period_ps - period_ps / 2) * 1ps);
@@ -702,6 +749,12 @@ module rdc_cluster_tb;
 
   // Judge them 4 cycles after lite_rst_n rises, when the control reset has acted and no transfer can have ended yet.
   // Stop in test mode until the next reset, because shifting may load any value.
+  // Forget the responses when test mode begins, which clk may not see
+  always @(posedge test_mode) begin
+    responses_known = 0;
+    lite_release = 0;
+  end
+
   function automatic void check_lite_responses();
     if (test_mode) begin
       responses_known = 0;
@@ -3741,6 +3794,136 @@ module rdc_cluster_tb;
       expect_flit(LINK_NORTH0, VECTOR, 64'h5CA0_0000 + 64'(i));
     end
     check_expected("loopback after test mode", 300);
+    test_scan_entry();
+  endtask
+
+  // Test mode entry with the design's assertions on
+  // Each pass loops flits through the east port of tile (0,3), so that its east senders hold every
+  // credit, stops clk low and enters test mode with inputs that no functional peer would send: one
+  // credit wire held high in the first pass, every functional input toggling in the second. The
+  // design's assertions must stay quiet until a core reset after test mode.
+
+  // Drive every edge link input from the bench, all low but one credit wire
+  function automatic void hold_link_inputs(input int link, input int credit_bit);
+    for (int other = 0; other < LINKS; other++) override_inputs[other] = '0;
+    override_inputs[link][credit_bit] = 1'b1;
+  endfunction
+
+  // Drive every functional input and both resets with random bits
+  function automatic void scramble_inputs();
+    for (int link = 0; link < LINKS; link++) begin
+      override_inputs[link] = LINK_INPUT_BITS'({$urandom(), $urandom(), $urandom(), $urandom()});
+    end
+    for (int word = 0; word < (AXI_INPUT_BITS + 31) / 32; word++) begin
+      override_axi = {override_axi[AXI_INPUT_BITS-33:0], 32'($urandom())};
+    end
+    {s_axil_awaddr, s_axil_awvalid, s_axil_wvalid, s_axil_bready, s_axil_arvalid, s_axil_rready} = 17'($urandom());
+    s_axil_wdata = $urandom();
+    s_axil_wstrb = 4'($urandom());
+    s_axil_araddr = 12'($urandom());
+    rst_n = 1'($urandom());
+    lite_rst_n = 1'($urandom());
+  endfunction
+
+  // Hand the AXI4-Lite inputs back to the bench's master, idle
+  function automatic void release_lite_inputs();
+    {s_axil_awaddr, s_axil_awvalid, s_axil_wvalid, s_axil_bready, s_axil_arvalid, s_axil_rready} = '0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_araddr = '0;
+  endfunction
+
+  // Loop flits on every network through the east port of tile (0,3)
+  task automatic loop_east0(input logic [63:0] tag);
+    config_clear();
+    for (int network = VECTOR; network <= CONTROL; network++) begin
+      config_route(link_tile(LINK_EAST0), network, PORT_EAST, SOURCE_EAST);
+    end
+    config_load();
+    clear_all_links();
+    for (int i = 0; i < 6; i++) begin
+      link_send(LINK_EAST0, VECTOR, tag + 64'(i));
+      expect_flit(LINK_EAST0, VECTOR, tag + 64'(i));
+      link_send(LINK_EAST0, SCALAR, 64'(32'(tag) + 32'(i)));
+      expect_flit(LINK_EAST0, SCALAR, 64'(32'(tag) + 32'(i)));
+      link_send(LINK_EAST0, CONTROL, 64'(8'(i + 1)));
+      expect_flit(LINK_EAST0, CONTROL, 64'(8'(i + 1)));
+    end
+    check_expected($sformatf("loop through the east port of tile (0,3), tag %h", tag), 400);
+    step(20);
+  endtask
+
+  task automatic test_scan_entry();
+    realtime entry;
+
+    fork
+      forever begin
+        if (test_clk_running) test_clk = ~test_clk;
+        else test_clk = 0;
+        #5ns;
+      end
+    join_none
+
+    for (int pass = 0; pass < 2; pass++) begin
+      start_run(60000 + 60000 * pass);
+      loop_east0(64'h5E00_0000 + 64'(pass << 8));
+
+      // Stop clk low, then hold or scramble the link inputs
+      clk_stopped = 1;
+      #((2 * period_ps) * 1ps);
+      check(clk == 0, "clk stopped low");
+      if (pass == 0) begin
+        note("pass 1: link_east0 vector credit input held high through the entry");
+        hold_link_inputs(LINK_EAST0, 3);
+      end else begin
+        note("pass 2: every functional input toggling in shift and capture");
+        scramble_inputs();
+        axi_override = 1;
+      end
+      link_override = 1;
+
+      // Two test_clk cycles in functional mode, then test_mode between test_clk edges
+      test_clk_running = 1;
+      @(posedge test_clk);
+      @(posedge test_clk);
+      @(posedge test_clk);
+      #2.5ns;
+      test_mode = 1;
+      entry = $realtime;
+      note($sformatf("test_mode rose at %0.3f ns", $realtime / 1ns));
+
+      // Shift with scan_en raised 1 ns after the next rising test_clk edge, then capture and shift again
+      @(posedge test_clk);
+      #1ns;
+      scan_en = 1;
+      for (int shift_cycle = 0; shift_cycle < 64; shift_cycle++) begin
+        if (shift_cycle % 8 == 5) scan_en = 0;
+        if (shift_cycle % 8 == 6) scan_en = 1;
+        scan_in = 16'($urandom());
+        for (int edge_count = 0; edge_count < 8; edge_count++) begin
+          if (pass == 1) scramble_inputs();
+          #5ns;
+        end
+      end
+      scan_en = 0;
+      note($sformatf("%0.1f ns in test mode, with shift and two captures", ($realtime - entry) / 1ns));
+
+      // Leave test mode between test_clk edges, restart clk and reset the core
+      @(posedge test_clk);
+      #2.5ns;
+      test_mode = 0;
+      #20ns;
+      test_clk_running = 0;
+      link_override = 0;
+      axi_override = 0;
+      release_lite_inputs();
+      clk_stopped = 0;
+      step(4);
+    end
+
+    // Functional traffic after the last reset, with every check on
+    start_run(240000);
+    loop_east0(64'h5E00_0F00);
   endtask
 
   // Run selection

@@ -284,9 +284,10 @@ crosses a 4 KB boundary. Every input and output of the master is registered
 inside the block, with 500 ps of the cycle left outside.
 
 A scalar load channel buffers five beats and a vector load channel two. The
-sustained matrix multiply holds 7/8 of its peak for read latencies of up to
-27 ``clk`` cycles from the AR handshake (7.07 lane operations per cycle at 27
-cycles, 6.94 at 28, in the testbench). Longer latency slows the streams but
+sustained matrix multiply holds 7/8 of its peak for read latencies of 27 to
+31 ``clk`` cycles from the AR handshake to the first R beat (7.07 lane
+operations per cycle at 27 to 31 cycles, 6.94 at 28 to 32, in the
+testbench). Longer latency slows the streams but
 never deadlocks them.
 
 Neighbour links

@@ -571,8 +571,9 @@ Register map
      - STATUS
      - read
      - [0] ``load_busy``. [1] ``config_done``: the tiles' ``config_run``.
-       [2] ``error``: ERROR is not zero. [3] ``quiesce``: the AXI4 master is
-       draining after a core reset. [4] ``core_reset``: the core domain is in
+       [2] ``error``: ERROR is not zero. [3] ``quiesce``: 1 from the start of a
+       core reset until the AXI4 master has drained after it, also when
+       nothing was outstanding. [4] ``core_reset``: the core domain is in
        reset
    * - 0x008
      - STREAM_BUSY
@@ -582,7 +583,9 @@ Register map
      - ERROR
      - read
      - [0] a read response was not OKAY. [1] a write response was not OKAY.
-       Sticky until ``error_clear`` or a control-domain reset
+       Sticky until ``error_clear`` or a control-domain reset. A non-OKAY
+       response that arrives while the control domain is in reset may be
+       lost
    * - 0x010
      - LOAD_ADDR_LO
      - read/write
@@ -604,7 +607,8 @@ Register map
    * - 0x104 + 0x20 *n*
      - CH_BASE_LO(*n*)
      - read/write
-     - byte address bits [31:0]; bits [4:0] are used only in gather mode
+     - byte address bits [31:0]; bits [4:2] are used only in gather mode,
+       and bits [1:0] are ignored
    * - 0x108 + 0x20 *n*
      - CH_BASE_HI(*n*)
      - read/write
@@ -649,7 +653,9 @@ registers return SLVERR, and its bit reads 1 in STATUS ``load_busy`` or
 STREAM_BUSY, until its own busy bit has crossed from ``clk`` (at most three
 ``clk_ctrl`` cycles). The ``gather`` bit is taken from the CH_CTRL write that
 starts the channel. A start written while the core domain is in reset is
-lost. A non-OKAY response that arrives in the cycle of ``error_clear`` leaves
+lost. A start whose write is taken while ``rst_n`` is low is lost, and one
+taken after ``rst_n`` rises runs (either can happen within a ``clk`` cycle
+of the rise). A non-OKAY response that arrives in the cycle of ``error_clear`` leaves
 its ERROR bit set. When a read and a write of one register execute in the
 same ``clk_ctrl`` cycle, the read returns the value before the write.
 
@@ -670,9 +676,10 @@ Concurrent access outcomes
    * - an AXI4-Lite write to a channel register while the channel runs
      - SLVERR, the register keeps its value
    * - ``load_start`` while streams run
-     - allowed; ``config_run`` falls at once, so every tile stops moving
-       flits and firing until the new configuration is complete. Streams
-       keep their state and go on when the tiles do
+     - allowed; ``config_run`` falls at the tiles 3 ``clk`` cycles after
+       the ``clk_ctrl`` edge that takes the ``load_start`` write, and every
+       tile then stops moving flits and firing until the new configuration
+       is complete. Streams keep their state and go on when the tiles do
    * - a configuration write while a tile runs
      - cannot happen: the loader lowers ``config_run`` before its first
        write and raises it one cycle after its last

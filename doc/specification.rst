@@ -113,7 +113,8 @@ cluster.
 Core reset alone (``rst_n``)
    Tiles, stream ports, coalescer and loader return to their reset state,
    ``config_run`` falls, and every tile must be configured again. The link
-   ports go down (``up`` low) during the reset and for 8 cycles after. The
+   ports go down (``up`` low) during the reset and for 8 cycles after, and
+   ``up`` rises 11 ``clk`` cycles after ``rst_n`` rises. The
    AXI4-Lite registers keep their values and STATUS shows ``core_reset``.
    The port stage keeps every request that the interconnect has not yet
    accepted, with its payload, until it is accepted. It then sends every
@@ -284,7 +285,9 @@ queue 9 cycles after its firing with two lanes (7 with one, 11 with three).
 The unit counts a result from its firing until its last flit leaves the
 queue, and a firing that makes a result needs fewer than 12 counted in that
 cycle. The operand FIFOs are not bypassed: a flit can fire in the cycle after
-it arrives, which still sustains one firing per cycle.
+it arrives, which still sustains one firing per cycle. An operand pair on a
+tile's link inputs in cycle *t* gives its result on a link output of that
+tile in cycle *t* + 10 with one lane.
 
 While ``config_run`` is low the unit keeps its place in an accumulation.
 While ``enable`` is low the product count is held at zero, so the first FMAC
@@ -487,8 +490,9 @@ from registers and the AXI4 ready inputs reach no further than the port
 stage. A core reset drops a request that waits in an AR or AW skid register
 and clears the strobes of a beat in the W skid register, because the
 interconnect has not seen them. A burst joins the list of owed bursts when
-its address enters the output register, and the port stage keeps up to 4
-owed write bursts. Write data may go out before its address is accepted, which AXI4
+its address enters the output register. A burst leaves the list when its
+last beat enters the W output or skid register, and the list holds up to 4
+bursts. Write data may go out before its address is accepted, which AXI4
 allows. RREADY and BREADY are high whenever the port stage is out of reset,
 because every read destination has reserved its room. ``read_error`` and
 ``write_error`` also count responses dropped during the drain.
@@ -1636,11 +1640,13 @@ the first read request to the last write response and prints ``FIGURE
 lane_ops_per_cycle`` and ``FIGURE lanes``. It must reach 7/8 of 8 x
 ``LANES``.
 
-The workload holds 7/8 of the peak for read latencies of up to 27 cycles from
-the AR handshake, with up to 4 cycles of spread and 90% address ready, and
-measures 7.79 lane operations per cycle at a latency of 8 to 12 cycles
-(bench memory of the testbench). At 27 cycles it measures 7.07 and at 28
-cycles 6.94 (``+memory_latency``). The 5-beat scalar load buffers set that
+The bench run multiplies 32 rows of A for each tile row by 2 blocks of B per
+column, with K = 256. The workload holds 7/8 of the peak for read latencies
+of 27 to 31 cycles from the AR handshake to the first R beat, drawn evenly
+for each burst, with 90% address ready, and measures 7.79 lane operations per
+cycle at latencies of 8 to 12 cycles (bench memory of the testbench). At 27
+to 31 cycles it measures 7.07 and at 28 to 32 cycles 6.94
+(``+memory_latency`` sets the lower end). The 5-beat scalar load buffers set that
 limit: each beat drains in 8 cycles, so N beats cover about 8 (N - 1) cycles
 of round trip less the port's own 7 cycles, one of which is the request
 slot beside the arbiter.

@@ -115,28 +115,34 @@ package rdc_pkg;
   localparam logic [11:0] REG_CHANNEL_BASE = 12'h100;
   localparam int REG_CHANNEL_SPAN = 'h20;
 
+  // Test mode as the assertion guards see it
+  // The bench sets it with the test_mode pin. Synthesis leaves it unused.
+  bit test_mode_seen;
+
 endpackage
 
 // Assertion guard
 // A module judges its assertions only after it has seen its own reset in the
-// functional mode. The test modes load any state and let the link inputs take
-// any value, so the cluster's test_mode and the module's scan_en clear the
-// flag, and the assertions wait for the next reset after test_mode falls. The
-// clear does not wait for the module's clock, because the sampled scan_en stays
-// low in capture and for the first test_clk edges of a shift, and a column's
-// clock can rise in the same instant as test_mode. test_mode is read by an
-// upward name, because Verilator updates a package variable that copies it only
-// after that edge. The flag is simulation state cleared at time zero, so a
-// random register start cannot set it. Expand the macro only in code that
-// synthesis skips, and only in modules inside rdc_cluster.
+// functional mode. The test modes load any state and let inputs take any
+// value, so test mode and the module's scan_en clear the flag, and the
+// assertions judge nothing until the next reset after test mode ends. The
+// clear does not wait for the module's clock, because the sampled scan_en
+// stays low in capture and for the first test_clk edges of a shift, and
+// columns 2 and 3 get a clock edge in the very instant that test_mode rises.
+// A module sees test mode through test_mode_seen, which the bench sets in the
+// same step as the pin. A copy made inside the cluster reached those columns
+// only after that edge, and an upward name to the cluster's pin leaves a tile
+// that cannot be elaborated alone. The flag is simulation state cleared at
+// time zero, so a random register start cannot set it. Expand the macro only
+// in code that synthesis skips.
 `define RDC_CHECKING(checking, clk, reset, scan_en) \
   bit checking``_armed = 1'b0; \
   logic checking; \
-  always_ff @(posedge clk or posedge scan_en or posedge rdc_cluster.test_mode) begin \
-    if (scan_en || rdc_cluster.test_mode) begin \
+  always_ff @(posedge clk or posedge scan_en or posedge rdc_pkg::test_mode_seen) begin \
+    if (scan_en || rdc_pkg::test_mode_seen) begin \
       checking``_armed <= 1'b0; \
     end else if (reset) begin \
       checking``_armed <= 1'b1; \
     end \
   end \
-  assign checking = checking``_armed && !reset && !rdc_cluster.test_mode;
+  assign checking = checking``_armed && !reset && !rdc_pkg::test_mode_seen;

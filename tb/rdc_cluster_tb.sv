@@ -954,6 +954,12 @@ module rdc_cluster_tb;
 
   // Time and resets
 
+  // Set the test_mode pin, and the assertion guards' view of it first
+  task automatic set_test_mode(input bit value);
+    rdc_pkg::test_mode_seen = value;
+    test_mode = value;
+  endtask
+
   // Return a little after the next edge, where the bench changes its inputs
   task automatic step(input int count = 1);
     repeat (count) @(posedge clk);
@@ -3731,7 +3737,7 @@ module rdc_cluster_tb;
     // Release the core reset in test mode, so each column's up wire rises on its own phase
     note("test mode, capture");
     scan_en = 0;
-    test_mode = 1;
+    set_test_mode(1);
     step(100);
     scan_out_changes.delete();
     scan_out_watch = 1;
@@ -3782,7 +3788,7 @@ module rdc_cluster_tb;
     note("not observable at the ports with RTL tiles: the retimed scan enable, because the tiles' chains are stitched only in their layout");
 
     // Back to functional mode
-    test_mode = 0;
+    set_test_mode(0);
     step(20);
     start_run(60000);
     config_clear();
@@ -3888,7 +3894,7 @@ module rdc_cluster_tb;
       @(posedge test_clk);
       @(posedge test_clk);
       #2.5ns;
-      test_mode = 1;
+      set_test_mode(1);
       entry = $realtime;
       note($sformatf("test_mode rose at %0.3f ns", $realtime / 1ns));
 
@@ -3911,7 +3917,7 @@ module rdc_cluster_tb;
       // Leave test mode between test_clk edges, restart clk and reset the core
       @(posedge test_clk);
       #2.5ns;
-      test_mode = 0;
+      set_test_mode(0);
       #20ns;
       test_clk_running = 0;
       link_override = 0;

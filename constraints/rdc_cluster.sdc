@@ -72,22 +72,23 @@ if {$functional} {
 }
 
 # Scan enable by mode
-# The scan flip-flops take scan_en as sampled on test_clk, which holds in each
-# test mode as the port does: 1 in shift and 0 in capture. The capture case is
-# set on the sampling register's inverted output, since a case on the port
-# does not pass a register.
-# In shift the case goes on the scan flip-flops' SE pins only, and the clock
-# gates' SE pins stay free. A 1 there makes the timer drop the gate's
-# unconditional CLK to GCLK arc for the kit's conditional one, which carries
-# only the falling edge, and every register behind a clock gate is then untimed.
+# The scan flip-flops take scan_en as sampled on the falling test_clk edge
+# before shift_phase0 rises. In shift the case goes on the scan flip-flops'
+# SE pins only, and the clock gates' SE pins stay free. A 1 there makes the
+# timer drop the gate's unconditional CLK to GCLK arc for the kit's
+# conditional one, which carries only the falling edge, and every register
+# behind a clock gate is then untimed.
+# Capture leaves the sampled scan enable free, so that its path from the
+# sampling register to every SE pin of the strip and, through the tiles'
+# views, of the tiles is timed against the phase edges that follow the
+# sampling edge, 5 ns later for the nearest. Capture then times the scan
+# paths as well as the functional ones.
 # The synthesized netlist has no scan flip-flops yet and needs no case.
 if {$mode eq "shift"} {
   set scan_cells [get_cells -quiet -hierarchical * -filter "ref_name =~ SDF*"]
   if {[llength $scan_cells]} {
     set_case_analysis 1 [get_pins -of_objects $scan_cells -filter "lib_pin_name == SE"]
   }
-} elseif {$mode eq "capture"} {
-  set_case_analysis 1 [get_pins {u_test_controller.scan_en_sampled*/QN}]
 }
 
 # Derates

@@ -323,11 +323,9 @@ if {$::env(ECO_SESSION) eq [lindex $route_eco_sessions end]} {
   # attempts are made.
   # The route gets the pass limit of the first route. On a routed database
   # the router's first three passes only route the nets without wires and
-  # leave the markers (run 44), so the 10 passes of route_eco_iterations
-  # would leave 7 to repair the 45,220 markers of run 43's first pass, where
-  # the first route needed 6 to repair 5,896. route_eco_iterations is no
-  # longer read; it leaves the route settings when the route stage is next
-  # rebuilt, since a change there reruns the global and detailed routes.
+  # leave the markers (run 44), so a limit of 10 passes would leave 7 to
+  # repair the 45,220 markers of run 43's first pass, where the first route
+  # needed 6 to repair 5,896.
   set route_command [list detailed_route -output_drc $out_dir/route_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
   set stopped_pins {}
   for {set attempt 1} {1} {incr attempt} {

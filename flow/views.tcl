@@ -15,11 +15,15 @@ foreach lib [concat [corner_libs $corner] [macro_libs $corner]] {
   read_liberty $lib
 }
 
-# Read the functional constraints without port drivers
-# write_timing_model would otherwise count the driver into every arc.
+# Read the functional budgets without port drivers, and scan_en free
+# write_timing_model would otherwise count the driver into every arc. The
+# flow's constraints are the functional ones with scan_en left free, so the
+# view carries scan_en's setup and hold arcs, which time the cluster's scan
+# enable into each tile in the test modes. The cluster holds scan_en at 0 in
+# its functional mode.
 set routed [string match final/* $view_source]
 set ::write_views 1
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE flow
 set ::clock_tree_built $routed
 read_sdc $root_dir/constraints/$top.sdc
 

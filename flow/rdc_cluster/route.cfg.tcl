@@ -50,7 +50,7 @@ foreach flavour {L R SL} {
 # routed wires. Slew, capacitance and setup are repaired at SS, hold at both
 # corners. With both corners loaded, clk_ctrl takes the slow latency up to its
 # divider at FF too, which misstates hold only on the few paths between clk
-# and clk_ctrl, whose setup slack is large.
-set route_eco_sessions {func/SS+FF shift/SS+FF}
+# and clk_ctrl, whose setup slack is large. Capture gets a session of its own,
+# since the routed wires move its hold as they move shift's.
+set route_eco_sessions {func/SS+FF shift/SS+FF capture/SS+FF}
 set route_eco_setup_iterations 200
-set route_eco_iterations 10

@@ -290,6 +290,21 @@ Found in the project
        a session of its own.
      - cluster clock tree (``runs/cluster_back_end.rst``), ``signoff``
        hold in shift and capture
+   * - 48
+     - The assertion guard of every module stayed armed from the functional
+       reset into the test modes, because only a rising ``scan_en`` cleared
+       it and the tiles' scan enable is the sampled one, low in capture and
+       for the first ``test_clk`` edges of a shift. With ``clk`` stopped low
+       and ``link_east0_vec_credit_in`` held high, the east vector sender of
+       tile (0,3) failed its credit check at the instant ``test_mode`` rose
+       (columns 2 and 3 get a clock edge then), and with every input toggling
+       in shift and capture a sender of tile (1,2) failed at that instant too.
+     - minor (simulation only)
+     - The guard judges nothing while the bench's test-mode flag
+       (``rdc_pkg::test_mode_seen``, set with the pin) is high, and waits for
+       a reset after it falls.
+     - ``+test=scan``, whose last two passes enter test mode on those inputs
+       and run traffic after the reset
 
 Review of the clock structure
 -----------------------------
@@ -557,3 +572,53 @@ as M5 unless a row says otherwise.
 None of the fixes of rows 39 to 44 has been built. Row 39 is the open test-mode
 hold miss at the link ports, and rows 41 and 43 are misses that sign-off will
 show in the next complete run.
+
+Review of the test-mode link isolation
+--------------------------------------
+
+An AND with ``test_mode`` low on each of the 888 edge link inputs was proposed
+as the fix of row 39, so that the tiles would see zeros in shift and capture
+and the link inputs would reach no register there. The change was reviewed,
+with the capture constraints that time the scan enable, by a reviewer who
+had only the requirements and the plan. It was not built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 45
+     - The AND adds a stage on every edge link input in the functional mode.
+       The edge budget leaves 8 ps of the 1,111 ps cycle (555 outside, 47 for
+       the port buffer, 30 of clock offset, 438 inside, 33 of uncertainty),
+       and the fastest AND2 takes 19.0 to 22.3 ps at SS (23.4 ps derated),
+       so an edge link would miss setup by about 15 ps with SLVT and up to
+       34 ps with RVT.
+     - serious
+     - Isolation not built.
+     - ``signoff`` setup in ``func`` at SS; the flat timing check
+   * - 46
+     - With the inputs forced to 0, no pattern can see a fault on the wires
+       between two clusters: a stuck-at-0 on cluster A's ``link_east0``
+       vector data bit 0, which B's tile (0,0) captures today on
+       ``shift_phase0`` after A's tile (0,3) launched it on
+       ``shift_phase3``, is no longer detected. The integration notes ask
+       the chip to drive and sample each link in the test modes.
+     - serious
+     - Isolation not built. The test-mode link budgets stay on the phase of
+       the tiles they meet, and the hold miss of row 39 stays listed.
+     - the integration notes, Test
+   * - 47
+     - Nothing in the plan said that the strip's scan enables are 0 in the
+       functional mode. If the sampling register kept a 1 from the last
+       pattern, every strip register would take its scan input on ``clk``.
+     - moderate
+     - None needed in the design: the test controller ANDs the sampled
+       value with ``test_mode``. The specification (Test controller) now
+       says so.
+     - the test controller's RTL only; no bench run shows it, because the
+       RTL's registers have no scan multiplexer

@@ -529,7 +529,10 @@ shifting. ``shift_phase0`` then rises on the first ``test_clk`` edge after
 the rising edges of ``shift_phase3`` and ``shift_phase0``, and the sampled
 value drives every register's scan enable. A change of ``scan_en`` therefore
 takes effect for all four columns at the same point of the shift cycle.
-The tester changes ``scan_en`` at least 2 ns before that falling edge.
+The tester changes ``scan_en`` at least 2 ns before that falling edge. The
+sampled value is ANDed with ``test_mode`` before it leaves the test
+controller, so every scan enable of the strip and the tiles is 0 in the
+functional mode, whatever the sampling register holds.
 
 Clock tree and insertion delay
 ------------------------------
@@ -1488,7 +1491,12 @@ phase of the registers it meets: north link *c* against ``shift_phase``\ *c*,
 the east links against ``shift_phase3``, and the west links, the AXI4 and
 AXI4-Lite ports, the resets and the scan ports against ``shift_phase0``.
 ``scan_en`` is sampled on a falling edge of ``test_clk`` and has 3 ns of its
-10 ns period.
+10 ns period. The capture constraints leave the sampled scan enable free, so
+its path from the sampling register to every SE pin of the strip and of the
+tiles is timed at SS and FF against the phase edges around the sampling
+edge: 5 ns to the next rising phase edge for setup, and 5 ns from the last
+one for hold. The tile's timing views carry ``scan_en`` setup and hold arcs
+for this.
 
 Note that no cluster register runs on ``shift_phase1`` to
 ``shift_phase3``, only tile registers. The budget's mean arrival counts the

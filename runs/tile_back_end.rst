@@ -379,3 +379,63 @@ unchanged tile still had 197 markers at 30%, when it was stopped. The statement 
 cluster back-end record (Eleventh pass) that the router reroutes every net
 of the routed cluster is corrected there. The experiment's script was run
 by hand and is not part of the flow.
+
+Rebuild on another machine (run 46)
+-----------------------------------
+
+The machine was replaced again. ``make`` rebuilt the tile into an empty
+build folder from ``823e506`` (synthesis at 15:14, final database at 15:41,
+views at 15:43 UTC) while the commits of the assertion guard and the scan
+enable's timing went in; none of them changes a tile stage but the views,
+which are now written with ``scan_en`` free, and the synthesized netlist of
+the new package came out unchanged, so no later stage ran again.
+``make signoff-tile SIGNOFF_FLAGS=--record`` at ``7ab80e6`` (``-j 4``, 22
+minutes, beside the cluster's placement and tree stage):
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 644 s
+   PASS  clocks       15 of 15 items passed, 920 s
+   PASS  mutants      2 of 2 items passed, 1142 s
+   SIGNOFF PASS rdc_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 44
+     - run 46
+   * - func setup at SS
+     - +17.6 ps
+     - +16.5 ps
+   * - hold at FF
+     - +10.3 ps
+     - +9.8 ps
+   * - routed wire
+     - 159,228 um
+     - 159,180 um
+   * - power at the workload
+     - 40.591 mW
+     - 40.589 mW
+   * - port skew at SS
+     - 25.5 ps
+     - 25.4 ps
+   * - clock slew at TT
+     - 29.1 ps
+     - 28.7 ps
+   * - static drop, VDD and VSS
+     - 0.353% and 0.365%
+     - 0.353% and 0.365%
+
+As with run 44, the same files on another machine gave a tile that is close
+but not bit-identical. ``make checks-tile`` passed every own check:
+insertion delay 247.1 ps at SS, 182.9 at TT and 146.9 at FF against 280,
+shift IR drop 0.074% and 0.070%, the shift simulation of 3,961 bits through
+all 8 chains, the floorplan and the SLVT share (9.1%). ``runs/signoff.csv``
+holds run 46's figures.
+
+The SS view now carries ``scan_en`` arcs against ``clk``: setup 274.8 ps
+(rise) and 258.8 ps (fall), hold 84.4 and 103.6 ps. The tile's own capture
+mode still holds ``scan_en`` at 0, so the tile's sign-off does not time its
+scan-enable tree; the cluster's capture mode times it through these arcs.
+

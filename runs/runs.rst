@@ -471,3 +471,34 @@ the placement report, or of the routing stage where the row says so.
      - 46,379, 8,272, 6,038, 267 and 63 router violations after the first five passes (run 41: 45,384, 8,336 and 5,896 after three); the sixth pass was still running when recorded
      - 501.768 x 346.14 um
      - global route 71 minutes after the build started, tile included; route peak 36.4 GB on 14 threads; no repair, final stage or ``signoff`` run (see the cluster back-end record, Twelfth pass)
+   * - 46
+     - tile
+     - synthesis to final and views through ``make`` from an empty build folder on another new machine at ``823e506``, views again at ``7ab80e6`` with ``scan_en`` free, then a full ``signoff`` run with ``--record`` (``-j 4``) at ``7ab80e6``
+     - +16.5 (func, SS, ``signoff``)
+     - 0
+     - +9.8 (FF, ``signoff``)
+     - not read
+     - 0 judged markers (``signoff`` drc)
+     - 113.94 um square; routed wire 159,180 um
+     - SIGNOFF PASS, 28 checks passed, in 22 minutes; build 30 minutes; every own check passed; not bit-identical with run 44's tile (same files, other machine); the SS view's ``scan_en`` arcs: setup 274.8/258.8 ps, hold 84.4/103.6 ps (see the tile back-end record)
+   * - 47
+     - cluster
+     - synthesis to scan stitch with the edge link inputs ANDed with ``test_mode`` low (not committed), stopped in the tree stage
+     - not read
+     - not read
+     - not read
+     - not read
+     - not reached
+     - 501.768 x 346.14 um
+     - stopped when the review of the isolation showed 15 to 34 ps of lost functional setup on every edge link and no test of the wires between clusters (design review rows 45 and 46); isolation not built
+   * - 48
+     - cluster
+     - synthesis to global route through ``make`` at ``7ab80e6`` beside run 46's tile (capture with the scan enable free, tile views with ``scan_en`` arcs)
+     - -36.1 after the tree stage's repair (func, SS, placement); -42.2 (global route, flow mode, SS)
+     - not read
+     - -2.4 (global route, flow mode, SS); tree stage -423.8 (SS) and -339.3 (FF) at the 790 link inputs on phases 1 to 3 in shift and capture; flat capture on the global-route estimate -45.7 (SS) and -25.3 (FF) at AXI4-Lite registers
+     - 0 (global route)
+     - not routed in detail
+     - 501.768 x 346.14 um
+     - 47 minutes to the global route; scan enable in capture on the global-route estimate, flat, 58,203 SE pins: setup +1,960.4 ps (SS) and +3,068.3 ps (FF), hold +4,391.2 ps and +4,638.4 ps; not routed in detail, repaired or signed off (see the cluster back-end record, Thirteenth pass)
+

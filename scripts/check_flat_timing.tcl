@@ -235,6 +235,26 @@ if {[llength $tiles] == 0} {
   report "$top has no hardened blocks, so no path crosses a tile edge"
 }
 
+# Scan enable from its sampling register to every SE pin
+# Capture leaves the sampled scan enable free, so these pins carry only its
+# paths there. A capture scene with a sampling register must find them.
+set sampler [get_cells -quiet -hierarchical u_test_controller.scan_en_sampled*]
+if {$mode eq "capture" && [llength $sampler]} {
+  set enable_pins [get_pins -quiet -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDF* || ref_name =~ ICG*"] \
+    -filter "lib_pin_name == SE"]
+  set line "$mode $corner scan enable, [llength $enable_pins] SE pins:"
+  foreach {check delay} {setup max hold min} {
+    set found [worst_at $enable_pins $delay]
+    if {$found eq ""} {
+      report "$mode $corner: no timed path from the scan enable sampler to an SE pin"
+      exit 1
+    }
+    append line [format " %s %.1f ps at %s," $check [lindex $found 0] [get_full_name [lindex $found 1]]]
+    set worst [expr {min($worst, [lindex $found 0])}]
+  }
+  report [string trimright $line ,]
+}
+
 # Judge the scene
 if {$spef eq "none"} {
   report "$mode $corner: $summary, no parasitics"

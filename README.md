@@ -13,7 +13,7 @@ BF16 compute unit with FP32 accumulation and a memory unit of eight
 
 The tile is signed off: on a new machine, `make` rebuilt it from an empty
 build folder and its full `signoff` run with `--record` ended in SIGNOFF
-PASS (run 44, 28 checks, at `daa5f30`), with every own check passed, so
+PASS (run 46, 28 checks, at `7ab80e6`), with every own check passed, so
 `runs/signoff.csv` holds its figures. The cluster is not signed off. Its
 last full `signoff` run (run 22) ended in SIGNOFF FAIL after a detailed
 route of one pass, and every miss stands in `signoff/pending`. The cluster
@@ -25,14 +25,14 @@ against what has been measured, each with the run that measured it.
 
 ## Targets and results
 
-Tile figures are from run 44's sign-off run on the tile that `make` built
-from an empty build folder at `daa5f30` (`runs/tile_back_end.rst`). Cluster figures are from its
+Tile figures are from run 46's sign-off run on the tile that `make` built
+from an empty build folder (`runs/tile_back_end.rst`). Cluster figures are from its
 fourth pass (`runs/cluster_back_end.rst`), built by `make` from the stages of
 its third, unless the row names a later run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +17.6 ps (func, SS), hold +10.3 ps (FF) | run 44, `runs/tile_back_end.rst` |
+| core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +16.5 ps (func, SS), hold +9.8 ps (FF) | run 46, `runs/tile_back_end.rst` |
 | core clock at SS, cluster | 1,111 ps | `signoff` slack passes 21 of 45 items: func setup -231.5 ps at SS (147 endpoints), func hold -25.7 ps at FF (857 endpoints); shift setup -2.6 ns at link inputs and -2.3 ns at link outputs | `runs/cluster_back_end.rst` |
 | sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.785 of 8 lane operations per cycle (97.3%), `LANES` = 1 | `signoff` bench, `runs/bench_and_mutants.rst` |
 | tile size | about 28,000 cells, 8 SRAMs | 25,394 cells after synthesis, 27,712 placed | `signoff` size |
@@ -40,16 +40,17 @@ its third, unless the row names a later run.
 | tile outline | near-square, aspect <= 1.3, 52% | 113.94 um square, 52.2% | `signoff` placement, `check_floorplan` |
 | cluster outline | two rows of four tiles above a strip, channels <= 12 um | 501.768 x 346.14 um (173,682 um2), strip 100.20 um, channels 10 um | cluster floorplan |
 | SLVT share | at most 32% of cells | tile 9.1% routed; cluster with its tiles 9.0% routed | `check_vt_mix`, synthesis report |
-| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 247.2 ps at SS (run 44); cluster at SS: tile pins 369.8 to 477.2 ps, `clk` 744.9 ps flat, `clk_ctrl` 759.4 ps | `check_clock_tree` |
+| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 247.1 ps at SS (run 46); cluster at SS: tile pins 369.8 to 477.2 ps, `clk` 744.9 ps flat, `clk_ctrl` 759.4 ps | `check_clock_tree` |
 | static IR drop, functional | 3% per rail at 1.25 times the workload's power, both levels together | estimate only: the redesigned cluster grid reads 1.28% (VDD) and 1.27% (VSS) grid-only with the tiles' measured power raised by 1.25 and fed from the bumps, 1.72% and 1.73% with the tile's drop; the grid of runs 22 and 23 read 4.32% and 4.77% in the same estimate; not yet judged by `signoff` ir with the bump feed points on a routed database | `make ir-grid-cluster`, `runs/cluster_grid_drop.rst`, `runs/ir_drop.rst` |
 | static IR drop, shift | 3% per rail, every chain toggling | 0.473% (VDD) and 0.516% (VSS): cluster 0.399% and 0.446%, tile 0.074% and 0.070% | run 23 `check_shift_ir` of the cluster, with the tile's own check |
-| static IR drop, tile share | 0.4% at the workload's power | 0.353% (VDD) and 0.365% (VSS) at 40.59 mW, so 0.047% and 0.035% in hand | run 44 `signoff` ir of the tile |
+| static IR drop, tile share | 0.4% at the workload's power | 0.353% (VDD) and 0.365% (VSS) at 40.59 mW, so 0.047% and 0.035% in hand | run 46 `signoff` ir of the tile |
+| scan enable in capture | from its sampling register to every SE pin within the 5 ns before the next phase edge, at SS and FF | estimate, flat on run 48's global route: 58,203 SE pins, setup +1,960.4 ps (SS) and +3,068.3 ps (FF), hold +4,391.2 and +4,638.4 ps; `signoff` capture times it from now on, not yet run on the cluster | `check_flat_timing`, `runs/cluster_back_end.rst` (Thirteenth pass) |
 | scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 452 lockup latches where chains change clock | `stitch_scan`, `check_floorplan` |
 | shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster passes (57,937 bits at `scan_out`, 57,679 registers at the mid-run probe) | `tests/scan/run_scan.py` |
 | four-state reset check | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, in CI | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 caught | tile 30 and 20, cluster 27 and 19 | `runs/bench_and_mutants.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks, run 44); cluster: run 22, SIGNOFF FAIL with 14 checks passed, lvs failed and 10 open, misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks, run 46); cluster: run 22, SIGNOFF FAIL with 14 checks passed, lvs failed and 10 open, misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
 
 ## Documents
 
@@ -107,8 +108,11 @@ What stands open, in the order of the work it needs:
   was lost unfinished with its machine. On the new machine, `make` rebuilt
   the cluster from an empty build folder (run 45, `runs/cluster_back_end.rst`,
   Twelfth pass) up to its detailed route, which had 63 router violations
-  left after five passes and was still running when recorded; the repair,
-  final stage and `signoff` run are still to run on it.
+  left after five passes and was lost with its machine. On the next
+  machine, run 48 rebuilt it to its global route (no overflow, -42.2 ps on
+  the estimate) with the capture constraints that time the scan enable;
+  the detailed route, repair, final stage and `signoff` run are still to
+  run.
 - Time. A `make signoff` from an empty build folder takes longer than one
   working session on this machine: the cluster takes about 71 minutes to its
   global route, 3 hours 50 minutes to route in detail on 14 threads, and the
@@ -130,14 +134,30 @@ What stands open, in the order of the work it needs:
   stage allows. Design review rows 39, 40 and 42 to 44 are not built; row 43
   (the test phase buffers' slew) bears on the `clocks` check in shift.
 - Test-mode hold at the link inputs on `shift_phase1` to `shift_phase3`
-  (about -396 ps at SS and -316 ps at FF in run 43's shift session).
-  `signoff`'s `at_mean_arrival` leaves hardened blocks out of a clock's mean
-  arrival, and on those phases every register lies in a tile, so the links'
-  budgets count from the clock's source edge while the tile registers clock
-  a trunk and a tile tree later. These items stand in `signoff/pending` as
-  `tool:` rows, the flow keeps hold repair off those inputs, and the
-  project's flat timing check, which times the tile registers themselves,
-  stands in.
+  (-423.8 ps at SS and -339.3 ps at FF in the tree stage of run 48). No
+  cluster register runs on those phases, and `signoff` counts a port's
+  budget from the mean arrival of its level's own registers, so those links'
+  budgets count from the clock's source edge while the tile registers
+  behind the pins clock a trunk and a tile tree later. Isolating the inputs
+  in the test modes was reviewed and not built: it cost every edge link 15
+  to 34 ps of functional setup and the wires between clusters their test
+  (design review rows 45 and 46). A budget counted from the tile registers
+  needs `timing.port.against`, which only the locked limits may set. The
+  misses stand in `signoff/pending` as design misses, one row for hold in
+  each of shift and capture at SS and FF, and these rows cover every other
+  hold endpoint of those four items too. The flow keeps hold repair off
+  those inputs. The flat timing check, which times the tile registers
+  themselves, is listed in `signoff/pending` as well, so no passing check
+  judges these items.
+- Scan enable. Its net is buffered as a chain of 43 cells, 3.45 ns at SS
+  on run 48's global route against the 5 ns window, not as a tree. The flat
+  check's scan-enable report was seen to fail on a tile whose `scan_en` net
+  was made slow, by hand on that estimate; `make checks-bad` does not run
+  that case, because it needs the cluster's final database.
+- Assertion guard. The modules' assertions learn of test mode from
+  `rdc_pkg::test_mode_seen`, which the bench sets with the `test_mode` pin
+  (`set_test_mode`). A bench that drives the pin alone gets a guard that
+  clears only on the sampled scan enable.
 - Parasitics of the tree's nets. The tree stage gives each buffer and its
   output net one name, and the timer then reads the SPEF node `NAME:INDEX`
   as a pin of the instance and drops the net's wires (62 clock nets). The

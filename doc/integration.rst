@@ -222,8 +222,9 @@ No strip register runs on ``shift_phase1`` to ``shift_phase3``, and the
 mean arrival that the budgets count from leaves out the registers inside the
 tiles. The budgets of the links on those phases therefore count from the
 phase clock's source, while the tile registers that they meet are clocked a
-trunk and a tile tree later: the block shows a hold miss of 291.7 ps at
-FF at those link inputs in shift (run 36, tree stage). Until that is resolved,
+trunk and a tile tree later: the block shows a hold miss of 339.3 ps at
+FF and 423.8 ps at SS at those link inputs in shift and capture (run 48,
+tree stage). Until that is resolved,
 a neighbour's link output on those phases must hold its data for the tile
 registers' full clock latency after the phase edge; a neighbouring cluster
 of the same build would, since its launching tile registers are clocked as

@@ -1503,7 +1503,7 @@ Note that no cluster register runs on ``shift_phase1`` to
 registers of its own level and leaves hardened tiles out, so at the
 cluster those phases' port delays count from the clock's source edge, while
 the tile registers behind the pins clock one trunk and one tile tree later.
-That reads as a hold miss at the link inputs of about 310 ps at FF, which
+That reads as a hold miss at the link inputs of about 340 ps at FF, which
 no layout change can remove without slowing the functional links. The flat
 timing check sees the tile registers, so it counts the same budgets from
 their mean arrival, and it judges those ports. The hold repair of the test

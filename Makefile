@@ -154,7 +154,7 @@ checks-flat: $(TILE_FINAL)/rdc_tile.gds $(CLUSTER_FINAL)/rdc_cluster.gds
 
 # Each own check must fail on its bad input
 CHECK_BAD := $(BUILD)/check_bad
-checks-bad: $(TILE_FINAL)/rdc_tile.gds
+checks-bad: $(TILE_FINAL)/rdc_tile.gds $(CLUSTER)/3_scan/3_scan.odb
 	@mkdir -p $(CHECK_BAD)
 	@echo "checks-bad: vt_mix on a tile with every RVT cell made SLVT"
 	@$(OPENROAD) -python -exit tests/cases/vt_mix_slvt.py $(TILE_FINAL)/rdc_tile.odb $(CHECK_BAD)/vt_mix_slvt.odb > $(CHECK_BAD)/vt_mix.log 2>&1
@@ -184,4 +184,11 @@ checks-bad: $(TILE_FINAL)/rdc_tile.gds
 	@grep -q "^handoff_scan_map: FAIL" $(CHECK_BAD)/scan_map.log
 	@echo "checks-bad: chain ends of a stitched cluster with a gate on a row end and on an output register"
 	@$(MAKE) --no-print-directory check-chain-ends-bad > $(CHECK_BAD)/chain_ends.log 2>&1
+	@echo "checks-bad: hand-off scan map of a stitched cluster with a shared register on column 2's clock"
+	@LEVEL=rdc_cluster $(OPENROAD) -python -exit tests/cases/scan_map_faults.py $(CLUSTER)/3_scan/3_scan.odb \
+	  $(CHECK_BAD)/scan_map_phase.odb phase > $(CHECK_BAD)/scan_map_phase.log 2>&1
+	@! LEVEL=rdc_cluster $(OPENROAD) -python -exit scripts/handoff_scan_map.py $(CHECK_BAD)/scan_map_phase.odb \
+	  $(CHECK_BAD)/scan_map_phase.csv $(TILE)/3_scan/scan_map.csv >> $(CHECK_BAD)/scan_map_phase.log 2>&1
+	@grep -q "^handoff_scan_map: FAIL chain 0: no lockup latch between .*(shift_phase0, clk) and .*(shift_phase2, clk)" \
+	  $(CHECK_BAD)/scan_map_phase.log
 	@echo "checks-bad: PASS, every own check failed on its bad input"

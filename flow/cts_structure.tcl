@@ -156,6 +156,8 @@ set lower_buffer_y [expr {$lower_edge - $cts_pin_buffer_depth}]
 set upper_buffer_y [expr {$upper_edge - $cts_pin_buffer_depth}]
 set pair_x [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]]
 set trunk_x [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}]
+set column_nets {}
+set link_sinks {}
 foreach side {west east} pair {0 1} {
   set trunk_driver [add_buffer $cts_trunk_cell clock_trunk_driver_$side $root_net $trunk_x $trunk_y]
   set pair_driver [add_buffer $cts_trunk_cell clock_pair_driver_$side [output_net $trunk_driver] [lindex $pair_x $pair] $trunk_y]
@@ -168,6 +170,16 @@ foreach side {west east} pair {0 1} {
     set column_net [[$multiplexer findITerm Y] getNet]
     set lower [lindex $lower_tiles $column]
     set upper [lindex $upper_tiles $column]
+    dict set column_nets $column $column_net
+
+    # Keep the column's other sinks, its stream port's link side, for its region
+    set sinks {}
+    foreach iterm [loads_of $column_net] {
+      if {[$iterm getInst] ni [list $lower $upper]} {
+        lappend sinks $iterm
+      }
+    }
+    dict set link_sinks $column $sinks
 
     # Lower tile: delay cells and a pin buffer below its pin
     set pin_buffer [add_buffer $cts_pin_cell clock_pin_buffer_[$lower getName] $column_net $x $lower_buffer_y]
@@ -280,7 +292,8 @@ foreach box [dict get $regions $cts_split_unit] {
 }
 set band_y [expr {$band_y / $band_area}]
 dict unset regions $cts_split_unit
-set clock_units [concat $stream_units $quarter_units $cts_direct_units]
+set shared_units [concat $quarter_units $cts_direct_units]
+set clock_units [concat $stream_units $shared_units]
 puts "cts: [dict size $regions] strip regions read from $cts_region_source"
 
 # Move each clock gate to the centre of its registers, inside its unit's region, and size it for them
@@ -328,7 +341,11 @@ proc place_gates {net units} {
 set shared_net [[$shared_multiplexer findITerm Y] getNet]
 set control_multiplexer [[$block findInst $cts_control_multiplexer] getName]
 set control_net [[[$block findInst $control_multiplexer] findITerm Y] getNet]
-puts "cts: [place_gates $shared_net $clock_units] clock gates of clk and [place_gates $control_net [list $cts_control_unit]] of clk_ctrl placed at their registers"
+set column_gates 0
+dict for {column net} $column_nets {
+  incr column_gates [place_gates $net [list [lindex $stream_units $column]]]
+}
+puts "cts: [place_gates $shared_net $shared_units] clock gates of clk, $column_gates of the column clocks and [place_gates $control_net [list $cts_control_unit]] of clk_ctrl placed at their registers"
 
 # Trace the divider back from its buffer, through its output inverter to its register
 lassign $cts_divider_buffer name cell
@@ -343,11 +360,14 @@ while {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
 set divider_register [lindex $divider 0]
 puts "cts: divider [join [lmap inst $divider {format "%s (%s)" [$inst getName] [[$inst getMaster] getName]}] {, }]"
 
-# Sort the strip's registers and gates into the regions by place
+# Sort the strip's registers and gates into the regions
 # The divider and the lockup latch behind it stay on the shared multiplexer,
 # so the latch holds the divider's scan bit for the half cycle by which the
-# divider clocks ahead of the next register of its chain. Registers placed
-# in the control region or outside every region join the nearest region of clk.
+# divider clocks ahead of the next register of its chain. The shared clock's
+# registers are sorted by place, and those placed in a stream region, in the
+# control region or outside every region join the nearest region of the
+# shared clock. A column clock's registers join their stream region wherever
+# they are placed, because the clock they shift on follows the net.
 set divider_latches {}
 foreach iterm [loads_of [[$divider_register findITerm QN] getNet]] {
   if {[string match DLL* [[[$iterm getInst] getMaster] getName]]} {
@@ -362,7 +382,10 @@ foreach iterm [loads_of $shared_net] {
     continue
   }
   lassign [centre_of $inst] x y
-  dict lappend region_sinks [unit_at $x $y $clock_units] $iterm
+  dict lappend region_sinks [unit_at $x $y $shared_units] $iterm
+}
+dict for {column sinks} $link_sinks {
+  dict set region_sinks [lindex $stream_units $column] $sinks
 }
 foreach unit $clock_units {
   if {![dict exists $region_sinks $unit]} {
@@ -408,15 +431,19 @@ proc build_h {name input y units} {
   return $nets
 }
 
-# Build the strip trunk at the height of the stream-port regions' centres, and the band trunk at the memory core's
-set strip_y 0.0
-foreach unit $stream_units {
+# Build the band trunk at the memory core's height
+set region_nets [build_h band $strip_net $band_y $quarter_units]
+puts [format "cts: band trunk at %.1f um" $band_y]
+
+# Feed each stream region from its column multiplexer through a delay chain at the region's top centre
+dict for {column net} $column_nets {
+  set unit [lindex $stream_units $column]
   lassign [lindex [dict get $regions $unit] 0] x_min y_min x_max y_max
-  set strip_y [expr {$strip_y + ($y_min + $y_max) / 2 / [llength $stream_units]}]
+  set delayed [build_chain clock_region_delay_$unit $cts_delay_cell [dict get $cts_region_delays stream] $net \
+    [lindex $column_x $column] [expr {$y_max - 1.0}]]
+  $delayed rename clock_region_$unit
+  dict set region_nets $unit $delayed
 }
-set region_nets [build_h strip $strip_net $strip_y $stream_units]
-set region_nets [dict merge $region_nets [build_h band $strip_net $band_y $quarter_units]]
-puts [format "cts: strip trunk at %.1f um, band trunk at %.1f um" $strip_y $band_y]
 
 # Feed the loader from the strip root through its delay wires
 # The second wire runs back from the far buffer to the region's centre.
@@ -632,11 +659,25 @@ proc balance_chain {name pins clock target {offsets {}}} {
   return [list $count $best $best_offset]
 }
 
+# Aim the stream regions a little after the tile registers
+# Each is the only register group of this level on its column's shift phase,
+# so the link budgets of that phase count from its mean. An input delay gets
+# no credit for the clock path that its reference shares with the tile pin,
+# and the upper tile's inputs sit on the later of the column's two pins.
+proc stream_target {target} {
+  global cts_stream_offset
+  dict for {corner value} $target {
+    dict set target $corner [expr {$value + $cts_stream_offset}]
+  }
+  return $target
+}
+
 for {set round 0} {$round < 3} {incr round} {
   set target [tile_register_mean]
   set changed 0
   foreach unit $clock_units {
-    lassign [balance_chain clock_region_delay_$unit [dict get $region_pins $unit] clk $target] count best offset
+    set unit_target [expr {$unit in $stream_units ? [stream_target $target] : $target}]
+    lassign [balance_chain clock_region_delay_$unit [dict get $region_pins $unit] clk $unit_target] count best offset
     puts [format "cts: %s chain %d delay cells, set to %d (planned worst offset %.1f ps)" $unit $count $best $offset]
     if {$count != $best} {
       incr changed
@@ -655,6 +696,16 @@ foreach unit $clock_units {
 }
 set strip [arrival_spread $strip_pins clk]
 report_arrivals "strip registers on clk" $strip $target
+
+# Stop where a stream region leaves its window at FF
+lassign $cts_stream_window earliest latest
+foreach unit $stream_units {
+  set offset [expr {[dict get [arrival_spread [dict get $region_pins $unit] clk] FF mean] - [dict get $target FF]}]
+  if {$offset < $earliest || $offset > $latest} {
+    error [format "%s region clocks %+.1f ps from the tile registers' mean at FF, outside %+d to %+d ps" \
+      $unit $offset $earliest $latest]
+  }
+}
 report_arrivals "tile clock pins" [arrival_spread $tile_pins clk]
 step_done "region balance"
 

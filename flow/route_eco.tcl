@@ -70,11 +70,9 @@ foreach inst [$block getInsts] {
 puts "route_eco: [llength $fixed_nets] nets of dont-touch cells kept out of the repair"
 
 # Keep hold repair off the link inputs that the tree stage leaves alone
-# As in the tree stage's hold sessions, the test-mode budgets of the links on
-# shift_phase1 to shift_phase3 count from the clock's source edge, and the
-# misses they show are not paths of the layout. Repaired here, the shift
-# session put 10,211 hold buffers on them (run 41). Each port is followed
-# through its buffers to the tile pin.
+# As in the tree stage's hold sessions, a hold buffer on an edge link would
+# cost the functional mode more setup than the link has. Each port is
+# followed through its buffers to the tile pin.
 set link_nets {}
 if {[dict exists $cts_hold_untouched $mode]} {
   foreach bterm [$block getBTerms] {

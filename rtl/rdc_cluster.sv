@@ -596,6 +596,7 @@ module rdc_cluster
   // Stream ports, coalescer and AXI4 master
   rdc_memory_system u_memory_system (
     .clk(shared_clock),
+    .column_clock(column_clock),
     .core_reset(core_reset),
     .port_reset(port_reset),
     .scan_en(scan_enable),

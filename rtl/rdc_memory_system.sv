@@ -4,6 +4,7 @@ module rdc_memory_system
   import rdc_pkg::*;
 (
   input  logic                              clk,
+  input  logic [STREAM_PORTS-1:0]           column_clock,
   input  logic                              core_reset,
   input  logic                              port_reset,
   input  logic                              scan_en,
@@ -147,6 +148,7 @@ module rdc_memory_system
       .ANSWER_DEPTH(GATHER_ANSWER_DEPTH)
     ) u_port (
       .clk(clk),
+      .link_clk(column_clock[p]),
       .reset(core_reset),
       .scan_en(scan_en),
       .start(channel_start[4*p +: 4]),

@@ -6,6 +6,7 @@ module rdc_stream_port
   parameter int ANSWER_DEPTH = 5
 ) (
   input  logic                       clk,
+  input  logic                       link_clk,
   input  logic                       reset,
   input  logic                       scan_en,
 
@@ -92,8 +93,11 @@ module rdc_stream_port
   logic gather_start;
 
   // Link toward the tile's south port
+  // It runs on the column clock of the tile it faces, which is clk in the
+  // functional mode and that column's shift phase in the test modes, so the
+  // link ports of every phase have registers of this level behind their budgets.
   rdc_link_state u_link_state (
-    .clk(clk),
+    .clk(link_clk),
     .reset(reset),
     .up_in(up_in),
     .up_out(up_out),
@@ -103,7 +107,7 @@ module rdc_stream_port
   rdc_link_receiver #(
     .WIDTH(VEC_BITS)
   ) u_vec_receiver (
-    .clk(clk),
+    .clk(link_clk),
     .reset(reset),
     .scan_en(scan_en),
     .link_up(link_up),
@@ -118,7 +122,7 @@ module rdc_stream_port
   rdc_link_receiver #(
     .WIDTH(32)
   ) u_sca_receiver (
-    .clk(clk),
+    .clk(link_clk),
     .reset(reset),
     .scan_en(scan_en),
     .link_up(link_up),
@@ -131,7 +135,7 @@ module rdc_stream_port
   );
 
   // Drop arriving tokens and return each credit at once
-  always_ff @(posedge clk) begin
+  always_ff @(posedge link_clk) begin
     if (reset) begin
       ctl_credit_out <= 1'b0;
     end else begin
@@ -142,7 +146,7 @@ module rdc_stream_port
   rdc_link_sender #(
     .WIDTH(VEC_BITS)
   ) u_vec_sender (
-    .clk(clk),
+    .clk(link_clk),
     .reset(reset),
     .scan_en(scan_en),
     .link_up(link_up),
@@ -157,7 +161,7 @@ module rdc_stream_port
   rdc_link_sender #(
     .WIDTH(32)
   ) u_sca_sender (
-    .clk(clk),
+    .clk(link_clk),
     .reset(reset),
     .scan_en(scan_en),
     .link_up(link_up),

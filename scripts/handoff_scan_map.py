@@ -127,6 +127,37 @@ def trace_functional(net):
     return "none"
 
 
+# Return the column whose clock multiplexer clocks a pin, or None for the shared logic's
+# The trace follows the functional path back to the first multiplexer, so it
+# does not rest on the test inputs that scan_map.py follows.
+column_multiplexers = {}
+
+
+def multiplexer_column(iterm):
+    net = iterm.getNet()
+    for _ in range(256):
+        if net is None or net.getBTerms():
+            return None
+        if net.getName() in column_multiplexers:
+            return column_multiplexers[net.getName()]
+        driver = scan_map.driver_of(net)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        cell = scan_map.cell_of(inst)
+        if cell.startswith("AO22"):
+            found = re.search(r"u_clock_mux_column(\d+)", inst.getName())
+            column_multiplexers[net.getName()] = found.group(1) if found else None
+            return column_multiplexers[net.getName()]
+        if cell.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif re.match(r"(BUF|HB|INV|CKINV)", cell):
+            net = inst.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
 # Return the clock as the shift constraints name it, and its phase
 # scan_map.py gives a port name where the trace ends on a port. Tiles take
 # their phase from their column, so the tile's own map leaves the phase empty.
@@ -177,8 +208,12 @@ def check(chain, elements):
                 stop(f"chain {chain}: {element['kind']} {element['instance']} has no {clock.replace('_', ' ')} "
                      f"({element[clock]})")
         if level != "rdc_tile":
+            # A tile shifts on its column's phase, and so does a register on a column's clock
             tile = tile_pattern.fullmatch(element["unit"])
-            expected = tile.group(2) if tile else "0"
+            if tile:
+                expected = tile.group(2)
+            else:
+                expected = multiplexer_column(block.findInst(element["instance"]).findITerm("CLK")) or "0"
             if element["shift_phase"] != expected:
                 stop(f"chain {chain}: {element['instance']} shifts on {element['shift_clock']}, "
                      f"not shift_phase{expected}")

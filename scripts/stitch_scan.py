@@ -419,8 +419,41 @@ else:
     functional_roots.add(clock_root(exits[0]).getName())
     say(f"functional clock roots {sorted(functional_roots)}")
 
+    # Take each stream port's link side out of the shared flip-flops
+    # The link side of stream port c runs on column c's clock, so in shift it
+    # is on column c's phase. Each lower chain passes a share of it on its way
+    # into tile (lower,c), behind the lockup latch of the tile before, which
+    # holds the old bit until that phase rises.
+    lower_row = min(range(tile_rows), key=lambda row: tiles[(row, 0)].getBBox().yMin())
+    column_roots = [clock_root_of_pin(tiles[(lower_row, column)].findITerm("clk")).getName() for column in range(columns)]
+    link_flops = [[] for _ in range(columns)]
+    shared_flops = []
+    for inst in flops:
+        root = clock_root(inst).getName()
+        if root in column_roots:
+            link_flops[column_roots.index(root)].append(inst)
+        else:
+            shared_flops.append(inst)
+    flops = shared_flops
+    if any("first_stage" in inst.getName() for column_flops in link_flops for inst in column_flops):
+        fail("a synchronizer register runs on a column clock")
+
+    # Split each column's link side into one piece for each lower chain, west to east
+    lower_chains = sorted(range(lower_row * tile_chains, (lower_row + 1) * tile_chains),
+                          key=lambda chain: iterm_centre(tiles[(lower_row, 0)].findITerm(f"scan_in[{chain % tile_chains}]"))[1],
+                          reverse=True)
+    link_pieces = {}
+    for column in range(columns):
+        ordered = sorted(link_flops[column], key=lambda inst: centre(inst)[0])
+        for rank, chain in enumerate(lower_chains):
+            first = len(ordered) * rank // len(lower_chains)
+            last = len(ordered) * (rank + 1) // len(lower_chains)
+            link_pieces[(chain, column)] = ordered[first:last]
+        say(f"column {column}: {len(ordered)} link-side flip-flops of its stream port on {column_roots[column]}")
+
     # Size the shared segments so that every chain has the same length
-    through_tiles = [columns * tile_lengths[chain % tile_chains] + 1 for chain in range(chains)]
+    through_tiles = [columns * tile_lengths[chain % tile_chains] + 1 +
+                     sum(len(link_pieces.get((chain, column), [])) for column in range(columns)) for chain in range(chains)]
     total = len(flops) + sum(through_tiles)
     sizes = [total // chains - through for through in through_tiles]
     for chain in range(len(flops) - sum(sizes)):
@@ -462,8 +495,15 @@ else:
             net = lockup(net, root, f"scan_lockup_latch_{chain}_end", last)
             latches.append((last.getName(), root.getName(), column_root.getName()))
 
-        # Pass through the tiles of the row, west to east
+        # Pass through the tiles of the row, west to east, each lower tile behind its link-side piece
         for column in range(columns):
+            piece = link_pieces.get((chain, column), [])
+            if piece:
+                ordered = serpentine(piece, 2, upward=True, eastward=True)
+                net, piece_root, _ = link(ordered, net, f"scan_link_{chain}_port_{column}")
+                if piece_root.getName() != column_roots[column]:
+                    fail(f"chain {chain}: the link-side piece of column {column} ends on {piece_root.getName()}")
+                points += [centre(inst) for inst in ordered]
             tile = tiles[(row, column)]
             reconnect(tile.findITerm(f"scan_in[{tile_chain}]"), net)
             net = output_net(tile.findITerm(f"scan_out[{tile_chain}]"), f"scan_tile_{row}_{column}_out_{tile_chain}")
@@ -478,9 +518,10 @@ else:
 
         lengths.append(len(segment) + through_tiles[chain])
         wire.append(path_length(points))
+        linked = [len(link_pieces.get((chain, column), [])) for column in range(columns)]
         say(f"chain {chain}: {len(segment)} shared flip-flops on shift_phase0, then tile chain {tile_chain} of "
-            f"tiles ({row},0) to ({row},{columns - 1}), {lengths[-1]} in all, "
-            f"about {microns(wire[-1]):.0f} um of wire")
+            f"tiles ({row},0) to ({row},{columns - 1}) with {linked} link-side flip-flops ahead of them, "
+            f"{lengths[-1]} in all, about {microns(wire[-1]):.0f} um of wire")
 
 for launch, first, second in latches:
     say(f"lockup latch behind {launch}, from clock root {first} to {second}")

@@ -73,11 +73,21 @@ set cts_control_unit control
 set cts_split_unit memory
 set cts_direct_units {loader}
 
+# Stream regions against the tile registers (ps)
+# The chains of the stream regions aim this far after the tile registers'
+# mean, and the tree stage stops if a region's mean at FF falls outside the
+# window. Below it the link inputs of its phase miss hold at FF in the test
+# modes, and above it their outputs do. Aimed at 10 ps, column 3's region
+# came out 4.2 ps after the mean at FF, and the upper tile's east and north
+# inputs then missed hold by 5.0 ps in shift at FF on the placement estimate.
+set cts_stream_offset 20
+set cts_stream_window {-10 30}
+
 # Delay chains in front of the region roots, first counts as last set
 # The loader's chain ends in two BUFx12, each driving a fixed M6 wire of the
 # given length (um) out along the band and back, so that the region follows
 # the tile path from SS to FF as wire does not speed up.
-set cts_region_delays {stream 7 memory 1 loader 3}
+set cts_region_delays {stream 6 memory 1 loader 3}
 set cts_delay_wires {loader 120}
 set cts_control_delays 1
 set cts_delay_limit 12

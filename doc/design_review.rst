@@ -507,11 +507,12 @@ as M5 unless a row says otherwise.
        Hold buffers of that size would cost the same links about 470 ps at
        SS in the functional mode.
      - serious
-     - Clock registers on each of those phases beside the link ports, so
-       that the budgets have a reference on the phase, or reference the
-       budgets to the tile registers' arrival.
+     - The link side of each stream port runs on its column's clock, so
+       that every phase has cluster registers at the tile registers'
+       arrival (rows 49 to 52).
      - ``signoff`` hold in ``shift`` and ``capture`` at SS and FF; the tree
-       stage's hold-session lines
+       stage's hold-session lines (run 49: no miss on the placement
+       estimate)
    * - 40
      - The 30 ps window between strip and tile registers cannot hold the
        region trees as built. Registers behind a gate of 256 registers sit
@@ -569,9 +570,9 @@ as M5 unless a row says otherwise.
      - Redo the strip table for the built structure.
      - the tree stage's log against the specification's tables
 
-None of the fixes of rows 39 to 44 has been built. Row 39 is the open test-mode
-hold miss at the link ports, and rows 41 and 43 are misses that sign-off will
-show in the next complete run.
+Row 39 is fixed by clocking each stream port's link side from its column
+(rows 49 to 52 below). The fixes of rows 40 to 44 have not been built, and
+rows 41 and 43 are misses that sign-off will show in the next complete run.
 
 Review of the test-mode link isolation
 --------------------------------------
@@ -622,3 +623,75 @@ had only the requirements and the plan. It was not built.
        says so.
      - the test controller's RTL only; no bench run shows it, because the
        RTL's registers have no scan multiplexer
+
+Review of the stream port link-side clock
+-----------------------------------------
+
+As the fix of row 39, the link side of stream port *c* (link state,
+receivers, senders and the control credit register) is clocked from column
+*c*'s multiplexer instead of the shared one. In the functional mode both are
+``clk``. In shift and capture the link side then runs on ``shift_phase``\ *c*,
+so each of ``shift_phase1`` to ``shift_phase3`` has registers of the cluster,
+and the link budgets of that phase count from their mean, which the tree
+stage puts at the tile registers' arrival. No register is added. The change
+was reviewed before it was built by a reviewer who had only the requirements
+and the plan. The review estimated the hold at the worst north input at
++89.5 ps at SS and +22.6 ps at FF with the link side exactly at the tile
+registers' mean, against -423.8 and -339.3 ps before, and found the four
+faults below in the proposal. The fixes are built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 49
+     - Stitched after tile (0,3), port 3's link side would end the lower
+       chains instead of tile (0,3)'s latch. The chain-end check would then
+       fail on all eight lower chains, the functional setup exception
+       through ``u_tile_0_3/scan_out*`` would cover the wrong hops, and 32
+       lockup latches would be added.
+     - moderate
+     - Each lower chain passes its share of port *c*'s link side ahead of
+       tile (0,\ *c*), behind the latch of tile (0,\ *c*-1) or the shared
+       segment. That latch holds the old bit across the rise of phase *c*
+       as before, the hop into the tile is between equal phases, and no
+       latch is added.
+     - ``scripts/check_chain_ends.py`` on the stitched cluster; the hand-off
+       map's phase check; the shift simulation on the final netlist
+   * - 50
+     - An input delay with a reference pin gets no credit for the clock path
+       that the reference registers share with the tile pin, so at FF the
+       worst north input keeps only about 23 ps of hold with the link side
+       exactly at the tile registers' mean, and -5.9 ps at 30 ps before it.
+     - moderate
+     - The stream regions' chains aim 20 ps after the tile registers' mean,
+       and the tree stage stops if a region's FF mean leaves -10 to +30 ps
+       of it. Test-mode hold repair stays off these inputs. Aimed at 10 ps,
+       column 3's region came out 4.2 ps after the mean at FF, and the upper
+       tile's inputs missed hold by 5.0 ps in shift at FF on the placement
+       estimate (run 49's first tree stage).
+     - the tree stage's stream region lines; ``signoff`` hold in ``shift``
+       and ``capture`` at FF
+   * - 51
+     - Sorting sinks into regions by place would put a shared register that
+       legalization leaves in a stream region on that column's phase, and
+       it would then take its predecessor's new bit in shift. Equivalence,
+       shift timing and the tree check would all pass.
+     - moderate
+     - The stream regions take exactly the sinks of their column clock
+       wherever they are placed, and the shared clock's sinks are sorted
+       among the band regions only. The hand-off map checks each strip
+       element's phase against the column of the multiplexer that clocks it.
+     - ``scripts/handoff_scan_map.py``; the shift simulation
+   * - 52
+     - With the link side on the column clocks, the strip trunk would drive
+       nothing.
+     - minor
+     - The strip trunk is removed. Each stream region's chain starts at its
+       column multiplexer.
+     - the tree stage's log

@@ -433,7 +433,9 @@ the falling edge that samples it.
 Cluster chain *j* runs from ``scan_in[j]`` through a segment of strip
 registers on ``shift_phase0``, then through tile chain *j* mod 8 of the four
 tiles of row *j* div 8, west to east, and ends on an output register beside
-``scan_out[j]`` on ``shift_phase0``. Each tile's chain leaves through a
+``scan_out[j]`` on ``shift_phase0``. In the lower row (chains 0 to 7) each
+chain passes 44 or 45 registers of stream port *c*'s link side, on
+``shift_phase``\ *c*, just ahead of tile (0, *c*). Each tile's chain leaves through a
 ``DLLx1`` lockup latch, open while its clock is low. The last one, in column
 3 on ``shift_phase3``, is still closed when ``shift_phase0`` next rises, so
 the output register takes each bit one shift cycle later than a hop between
@@ -452,7 +454,7 @@ unconnected or sample it only in the test modes.
 .. list-table::
    :header-rows: 1
 
-   * - chains (run 23)
+   * - chains (run 49)
      - registers
      - strip registers
      - tile registers
@@ -462,7 +464,7 @@ unconnected or sample it only in the test modes.
      - 3,605
      - 1,689
      - 1,916
-     - 4 in the tiles, 0 to 74 in the strip
+     - 4 in the tiles, 8 to 88 in the strip
      - 3,606
    * - 7
      - 3,605
@@ -474,8 +476,11 @@ unconnected or sample it only in the test modes.
      - 3,604
      - 1,692
      - 1,912
-     - 4 in the tiles, 44 in the strip
+     - 4 in the tiles, 22 in the strip
      - 3,605
+
+In chains 0 to 7 the strip registers include the 176 to 180 link-side
+registers on the column phases.
 
 Every register is an ``SDFHx1``, whose only output is inverted, so each
 register inverts the bit it passes on. Take the inversions from the scan

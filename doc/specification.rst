@@ -518,8 +518,8 @@ with a 40 ns period and 50% duty, 10 ns apart: ``shift_phase0`` to
 ``shift_phase3`` rise at ``test_clk`` edges 0, 1, 2 and 3 of each group of
 four. The counter is held in reset while ``test_mode`` is low. Clock
 multiplexers behind a wrapper select ``shift_phase`` *c* for the tiles of
-column *c*, and ``shift_phase0`` for the shared logic, while ``test_mode`` is
-high.
+column *c* and the link side of stream port *c*, and ``shift_phase0`` for the
+rest of the shared logic, while ``test_mode`` is high.
 
 Give ``test_clk`` at least one rising edge with ``test_mode`` low before
 shifting. ``shift_phase0`` then rises on the first ``test_clk`` edge after
@@ -711,16 +711,16 @@ trial 9), the quarters hold 372 to 489 clock pins each, sit 20.0 to 31.2 ps
 after the tile registers' mean at SS with their chains at one cell, and the
 latest strip register clocks at 567.7 ps.
 
-A strip root buffer (BUFx16f) beside the shared multiplexer drives two H
-trunks of the same form as the tile trunk, and the loader's chain. The strip
-trunk runs at the height of the stream-port regions' centres, 95.2 um, since
-those regions are the top 6.2 um of the strip (92.07 to 98.28 um), and feeds
-the chains of the four stream-port regions. The band trunk runs at the memory
-core's centre height, 47.8 um, and feeds the chains of the four memory-core
-quarters. Each trunk has a riser on M7 beside the tile trunk's riser, two
-trunk drivers at x = 258.86 um, 123.9 um branches on M6 to two pair drivers at
-x = 134.99 and 382.74 um, and 61.8 um column wires on M6 to the chains under
-the columns.
+A strip root buffer (BUFx16f) beside the shared multiplexer drives an H
+trunk of the same form as the tile trunk, and the loader's chain. The trunk
+runs at the memory core's centre height, 47.8 um, and feeds the chains of the
+four memory-core quarters. It has a riser on M7 beside the tile trunk's
+riser, two trunk drivers at x = 258.86 um, 123.9 um branches on M6 to two
+pair drivers at x = 134.99 and 382.74 um, and 61.8 um column wires on M6 to
+the chains under the columns. The stream-port regions, the top 6.2 um of the
+strip (92.07 to 98.28 um), hold the link side of each stream port, which
+runs on its column's clock. Each of their chains starts at its column
+multiplexer, a few um above the region.
 
 Every region root is preceded by a delay chain of BUFx4 that brings the
 region's registers to the tile registers' mean arrival. The loader lies close
@@ -729,11 +729,11 @@ the tile path, whose trunk and crossing carry wire. Its chain therefore ends in
 two BUFx12 in series, each driving a fixed M6 wire of 120 um to the next cell,
 out along the band and back. The memory-core quarters are fed over the band
 trunk's wire and need no delay wire. The tree stage sets every chain's count
-at SS and FF together. In tree trial 7 the stream-port chains have 7 or 8
-cells, the memory-core quarters 1 or 2 and the loader 3 (planned: 5 at a
-stream port, 4 at the loader, and 4 with two 130 um delay wires at the whole
-memory core). A delay
-cell moves a region by about 22 ps at SS and 14 ps at FF.
+at SS and FF together. In tree trial 7 the memory-core quarters have 1 or 2
+cells and the loader 3 (planned: 4 at the loader, and 4 with two 130 um delay
+wires at the whole memory core). The stream-port chains, which start at the
+column multiplexers, are planned at 7 cells. A delay cell moves a region by
+about 22 ps at SS and 14 ps at FF.
 
 The few ``clk`` registers beside the AXI4-Lite slave, and every register
 placed outside a region, join the nearest region's tree. If you move a region,
@@ -901,8 +901,6 @@ balanced to it.
 
    * - stage
      - cell or wire
-     - stream port, SS
-     - stream port, FF
      - memory core, SS
      - memory core, FF
      - loader, SS
@@ -913,44 +911,20 @@ balanced to it.
      - 20
      - 33
      - 20
-     - 33
-     - 20
    * - shared multiplexer
      - AO22x2, 4 um from the root
      - 27
      - 16
      - 27
      - 16
-     - 27
-     - 16
    * - strip root buffer
      - BUFx16f, with the wire to a lower-band region
-     - 25
-     - 15
      - 27
      - 17
      - 34
      - 24
-   * - strip trunk
-     - 67 um M7, BUFx16f, 123.9 um M6
-     - 59
-     - 50
-     -
-     -
-     -
-     -
-   * - strip pair driver
-     - BUFx16f and 61.8 um of M6
-     - 35
-     - 24
-     -
-     -
-     -
-     -
    * - delay cells
-     - 5, 4 and 4 x BUFx4
-     - 112
-     - 71
+     - 4 and 4 x BUFx4
      - 86
      - 55
      - 88
@@ -958,8 +932,6 @@ balanced to it.
    * - delay wire
      - 2 x BUFx12, 2 x 130 or 2 x 120 um of M6, and the slower edge at the
        region root
-     -
-     -
      - 120
      - 92
      - 111
@@ -970,12 +942,8 @@ balanced to it.
      - 19
      - 30
      - 19
-     - 30
-     - 19
    * - region level 1
      - BUFx12, four loads over 40 um
-     - 34
-     - 21
      - 34
      - 21
      - 34
@@ -986,12 +954,8 @@ balanced to it.
      - 20
      - 35
      - 20
-     - 35
-     - 20
    * - clock gate
      - ICGx4
-     - 27
-     - 15
      - 27
      - 15
      - 27
@@ -1002,28 +966,20 @@ balanced to it.
      - 22
      - 39
      - 22
-     - 39
-     - 22
    * - sum
      -
-     - 456
-     - 293
      - 458
      - 297
      - 458
      - 298
    * - registers
      - sum x 1.05
-     - 479
-     - 308
      - 481
      - 312
      - 481
      - 313
    * - offset from the tile registers' mean
      - limit 30
-     - +1
-     - -5
      - +3
      - -1
      - +3
@@ -1035,8 +991,51 @@ SS and FF offsets smallest, which leaves at least 25 ps of the 30 ps window
 for a region's own spread at either corner. The window is held against the
 tile registers' mean, as ``check_clock_tree`` measures it. The latest tile
 registers, in the upper tiles, clock 18 ps after the lower band's regions at
-both corners and 20 to 23 ps after the stream ports. That difference is no
-part of the window, and the hold figures of Variation below include it.
+both corners. That difference is no part of the window, and the hold
+figures of Variation below include it.
+
+The link side of each stream port is clocked by its column's clock, and its
+region's chain starts at the column multiplexer, so that it shares every
+cell with its column's tiles up to there. In the test modes it is then the
+only group of cluster registers on its column's shift phase, and the link
+budgets of that phase count from its mean (Timing budgets). An input delay
+gets no credit for the clock path that its reference shares with the tile
+pin, and the upper tile's inputs sit on the later pin of the column, so the
+chain aims 20 ps after the tile registers' mean, and the tree stage stops if
+a stream region's mean at FF falls outside -10 to +30 ps of it. Below that window the link inputs of its phase would miss hold at FF in
+the test modes, and above it their outputs would.
+
+.. list-table:: Stream region clock path (ps, estimates)
+   :header-rows: 1
+
+   * - stage
+     - cell or wire
+     - SS
+     - FF
+   * - ``clk`` port to column multiplexer
+     - as the tile path
+     - 164
+     - 120
+   * - delay cells
+     - 7 x BUFx4
+     - 154
+     - 98
+   * - region tree
+     - root, two levels, gate and leaf buffer as above
+     - 165
+     - 97
+   * - sum
+     -
+     - 483
+     - 315
+   * - registers
+     - sum x 1.05
+     - 507
+     - 331
+   * - offset from the tile registers' mean
+     - window -10 to +30 at FF
+     - +29
+     - +18
 
 .. list-table:: Control clock path (ps, estimates)
    :header-rows: 1
@@ -1243,7 +1242,8 @@ between two subtrees the timer sees a further 5% of each side's path below
 the last cell they share, the tile's own tree included. The tile trunk and
 the strip tree cannot share anything below the root buffer, because the
 strip's registers must take ``shift_phase0`` through the shared multiplexer
-and each column its own phase through its column multiplexer.
+and each column its own phase through its column multiplexer. The stream
+ports' link side is the exception, since it runs on its column's clock.
 
 .. list-table:: Extra skew from the derate between subtrees (ps, estimates)
    :header-rows: 1
@@ -1252,10 +1252,10 @@ and each column its own phase through its column multiplexer.
      - last shared cell
      - SS
      - FF
-   * - stream port and lower tile
-     - root buffer
-     - 42
-     - 27
+   * - stream port link side and lower tile
+     - column multiplexer
+     - 29
+     - 18
    * - loader and upper tile
      - root buffer
      - 43
@@ -1288,8 +1288,9 @@ at FF. In this plan it is 2 ps late at SS and 3 ps early at FF.
 Inside the cluster, hold repair must cover the planned offset, the extra
 skew and the 8 ps of hold uncertainty on every path between two subtrees. At
 FF the largest are about 54 ps, from the loader to the latest upper-tile
-registers and from the ``clk_ctrl`` registers to the loader, and 48 ps from a
-stream port to the latest registers of its lower tile (estimates).
+registers and from the ``clk_ctrl`` registers to the loader, and about 40 ps
+from a stream port's link side to the latest registers of its lower tile
+(estimates).
 
 Test modes
 ~~~~~~~~~~
@@ -1490,6 +1491,10 @@ In the shift and capture modes every port but the clocks has 30% of the
 phase of the registers it meets: north link *c* against ``shift_phase``\ *c*,
 the east links against ``shift_phase3``, and the west links, the AXI4 and
 AXI4-Lite ports, the resets and the scan ports against ``shift_phase0``.
+Each budget counts from the mean clock arrival of the cluster's own registers
+on its phase. On ``shift_phase1`` to ``shift_phase3`` those are the link side
+of the column's stream port, whose tree puts them about 20 ps after the tile
+registers' mean (Strip tree).
 ``scan_en`` is sampled on a falling edge of ``test_clk`` and has 3 ns of its
 10 ns period. The capture constraints leave the sampled scan enable free, so
 its path from the sampling register to every SE pin of the strip and of the
@@ -1593,7 +1598,12 @@ column's phase rises 10 ns later. Cluster chain *j* (row *r* = *j* div 8,
 tile chain *t* = *j* mod 8) runs from ``scan_in[j]`` through a segment of
 shared-logic registers on ``shift_phase0``, then through tile chain *t* of
 tiles (*r*, 0) to (*r*, 3), and ends on an output register beside
-``scan_out[j]`` on ``shift_phase0``. The output register takes the bit that
+``scan_out[j]`` on ``shift_phase0``. In the lower row (*r* = 0) each chain
+also passes an eighth of stream port *c*'s link side, on
+``shift_phase``\ *c*, just ahead of tile (0, *c*). It takes the bit there from
+tile (0, *c*-1)'s lockup latch, which holds it until phase *c* rises, or for
+column 0 from the shared segment on the same phase, and hands it to the tile
+on its own phase. The output register takes the bit that
 tile (*r*, 3)'s lockup latch passes at the falling edge, so the hop across the
 die has half a cycle and the port is driven from a register in every mode.
 In the functional mode that half period of ``clk`` cannot hold the hop from

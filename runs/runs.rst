@@ -500,5 +500,15 @@ the placement report, or of the routing stage where the row says so.
      - 0 (global route)
      - not routed in detail
      - 501.768 x 346.14 um
-     - 47 minutes to the global route; scan enable in capture on the global-route estimate, flat, 58,203 SE pins: setup +1,960.4 ps (SS) and +3,068.3 ps (FF), hold +4,391.2 ps and +4,638.4 ps; not routed in detail, repaired or signed off (see the cluster back-end record, Thirteenth pass)
+     - 47 minutes to the global route; scan enable in capture on the global-route estimate, flat, 58,203 SE pins: setup +1,960.4 ps (SS) and +3,068.3 ps (FF), hold +4,391.2 ps and +4,638.4 ps; not repaired or signed off (see the cluster back-end record, Thirteenth pass); its detailed route was started later and stopped in its second pass (45,586 violations after the first), when the stream ports' link side moved to the column clocks
+   * - 49
+     - cluster
+     - synthesis to global route through ``make`` with the link side of each stream port on its column's clock (stitched ahead of its lower tile, stream regions fed from the column multiplexers, strip trunk removed), beside a tile rebuilt from its scan stitch; tree stage run twice, with the stream regions aimed 10 and then 20 ps after the tile registers' mean
+     - -11.1 (first tree stage) and +5.6 (second) after the tree stage's repair (func, SS, placement); -35.6 (global route, flow mode, SS)
+     - not read
+     - -5.1 (global route, flow mode, SS); second tree stage, hold sessions: shift +10.0 (SS), capture +11.1 (SS) and +7.7 (FF), func +7.4 (SS) and +10.0 (FF); shift at FF +10.0 on the final tree database (0 endpoints below 0); first tree stage: -5.0 at the upper tile (1,3)'s east and north inputs in shift at FF, 42 endpoints
+     - 0 (global route)
+     - detailed route started at 22:20 UTC, not finished when recorded
+     - 501.768 x 346.14 um; global route 1,615,068 um; chain wire 70,411 um (run 48: 65,245)
+     - stream regions at FF +12.8, +14.1, +16.9 and +18.2 ps from the tile registers' mean (window -10 to +30); tile clock pins 263.2 to 280.2 ps at SS; 474 lockup latches where chains change clock; the rebuilt tile's GDS is identical to run 46's (see the cluster back-end record, Fourteenth pass)
 

@@ -20,7 +20,9 @@ route of one pass, and every miss stands in `signoff/pending`. The cluster
 routes to the end (run 41: no router violation after 9 passes), but the
 repair on its routed database (run 43) was lost unfinished with its
 machine, and the cluster has no final database or `signoff` run since.
-The RTL is frozen. The table gives the targets of the specification
+Run 49 moved the link side of each stream port to its column's clock, which
+gives every shift phase registers of the cluster, and reached its global
+route. The RTL is frozen. The table gives the targets of the specification
 against what has been measured, each with the run that measured it.
 
 ## Targets and results
@@ -45,7 +47,8 @@ its third, unless the row names a later run.
 | static IR drop, shift | 3% per rail, every chain toggling | 0.473% (VDD) and 0.516% (VSS): cluster 0.399% and 0.446%, tile 0.074% and 0.070% | run 23 `check_shift_ir` of the cluster, with the tile's own check |
 | static IR drop, tile share | 0.4% at the workload's power | 0.353% (VDD) and 0.365% (VSS) at 40.59 mW, so 0.047% and 0.035% in hand | run 46 `signoff` ir of the tile |
 | scan enable in capture | from its sampling register to every SE pin within the 5 ns before the next phase edge, at SS and FF | estimate, flat on run 48's global route: 58,203 SE pins, setup +1,960.4 ps (SS) and +3,068.3 ps (FF), hold +4,391.2 and +4,638.4 ps; `signoff` capture times it from now on, not yet run on the cluster | `check_flat_timing`, `runs/cluster_back_end.rst` (Thirteenth pass) |
-| scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 452 lockup latches where chains change clock | `stitch_scan`, `check_floorplan` |
+| scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 474 lockup latches where chains change clock (run 49) | `stitch_scan`, `check_floorplan` |
+| test-mode hold, cluster | clean in shift at SS and FF | estimate, run 49's tree stage: shift +10.0 ps (SS and FF), capture +11.1 ps (SS) and +7.7 ps (FF); run 48, before the stream ports' link side moved to the column clocks: -423.8 ps (SS) and -339.3 ps (FF) at the link inputs on phases 1 to 3; not yet judged by `signoff` | tree stage, `runs/cluster_back_end.rst` (Fourteenth pass) |
 | shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster passes (57,937 bits at `scan_out`, 57,679 registers at the mid-run probe) | `tests/scan/run_scan.py` |
 | four-state reset check | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, in CI | `signoff` coverage |
@@ -110,9 +113,10 @@ What stands open, in the order of the work it needs:
   Twelfth pass) up to its detailed route, which had 63 router violations
   left after five passes and was lost with its machine. On the next
   machine, run 48 rebuilt it to its global route (no overflow, -42.2 ps on
-  the estimate) with the capture constraints that time the scan enable;
-  the detailed route, repair, final stage and `signoff` run are still to
-  run.
+  the estimate) with the capture constraints that time the scan enable.
+  Run 49, with the stream ports' link side on the column clocks, reached
+  its global route (no overflow, -35.6 ps on the estimate); its detailed
+  route, repair, final stage and `signoff` run are still to run.
 - Time. A `make signoff` from an empty build folder takes longer than one
   working session on this machine: the cluster takes about 71 minutes to its
   global route, 3 hours 50 minutes to route in detail on 14 threads, and the
@@ -127,28 +131,24 @@ What stands open, in the order of the work it needs:
   read -101.5 ps before the repair and +1.5 ps after the setup repair, with
   `s_axil_phase` now driven from its register through one inverter
   (`runs/cluster_back_end.rst`, Eleventh pass).
-- Insertion delay. Run 41's strip registers clock -20.9 to +70.5 ps from the
-  tile registers' mean at SS against a 30 ps window, the latest at 567.7 ps
-  (600 allowed), on the placement estimate. The memory core's quarters stay
-  20 to 31 ps late with their delay chains at one cell, the least the tree
-  stage allows. Design review rows 39, 40 and 42 to 44 are not built; row 43
-  (the test phase buffers' slew) bears on the `clocks` check in shift.
-- Test-mode hold at the link inputs on `shift_phase1` to `shift_phase3`
-  (-423.8 ps at SS and -339.3 ps at FF in the tree stage of run 48). No
-  cluster register runs on those phases, and `signoff` counts a port's
-  budget from the mean arrival of its level's own registers, so those links'
-  budgets count from the clock's source edge while the tile registers
-  behind the pins clock a trunk and a tile tree later. Isolating the inputs
-  in the test modes was reviewed and not built: it cost every edge link 15
-  to 34 ps of functional setup and the wires between clusters their test
-  (design review rows 45 and 46). A budget counted from the tile registers
-  needs `timing.port.against`, which only the locked limits may set. The
-  misses stand in `signoff/pending` as design misses, one row for hold in
-  each of shift and capture at SS and FF, and these rows cover every other
-  hold endpoint of those four items too. The flow keeps hold repair off
-  those inputs. The flat timing check, which times the tile registers
-  themselves, is listed in `signoff/pending` as well, so no passing check
-  judges these items.
+- Insertion delay. Run 49's strip registers clock -51.2 to +57.5 ps from
+  the tile registers' mean at SS against a 30 ps window, the latest at
+  557.6 ps (600 allowed), on the placement estimate (run 41: -20.9 to
+  +70.5 ps). The memory core's quarters have their delay chains at one or
+  two cells. Design review rows 40 and 42 to 44 are not built; row 43 (the
+  test phase buffers' slew) bears on the `clocks` check in shift.
+- Test-mode hold at the link inputs on `shift_phase1` to `shift_phase3`.
+  `signoff` counts a port's budget from the mean arrival of its level's own
+  registers, and until run 48 no cluster register ran on those phases, so
+  those links missed hold by about the tile registers' latency (-423.8 ps at
+  SS and -339.3 ps at FF in run 48's tree stage). The link side of each
+  stream port now runs on its column's clock, whose tree puts it about 20 ps
+  after the tile registers (design review rows 39 and 49 to 52). Run 49's
+  tree stage reads no hold miss in shift or capture at SS or FF on the
+  placement estimate. The rows of `signoff/pending` for hold in shift and
+  capture stay until `signoff` judges a routed run 49. The flow still keeps
+  hold repair off the edge link inputs, whose functional setup has 8 ps to
+  spare.
 - Scan enable. Its net is buffered as a chain of 43 cells, 3.45 ns at SS
   on run 48's global route against the 5 ns window, not as a tree. The flat
   check's scan-enable report was seen to fail on a tile whose `scan_en` net

@@ -49,7 +49,7 @@ its third, unless the row names a later run.
 | scan enable in capture | from its sampling register to every SE pin within the 5 ns before the next phase edge, at SS and FF | estimate, flat on run 48's global route: 58,203 SE pins, setup +1,960.4 ps (SS) and +3,068.3 ps (FF), hold +4,391.2 and +4,638.4 ps; `signoff` capture times it from now on, not yet run on the cluster | `check_flat_timing`, `runs/cluster_back_end.rst` (Thirteenth pass) |
 | scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 474 lockup latches where chains change clock (run 49) | `stitch_scan`, `check_floorplan` |
 | test-mode hold, cluster | clean in shift at SS and FF | estimate, run 49's tree stage: shift +10.0 ps (SS and FF), capture +11.1 ps (SS) and +7.7 ps (FF); run 48, before the stream ports' link side moved to the column clocks: -423.8 ps (SS) and -339.3 ps (FF) at the link inputs on phases 1 to 3; not yet judged by `signoff` | tree stage, `runs/cluster_back_end.rst` (Fourteenth pass) |
-| shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster passes (57,937 bits at `scan_out`, 57,679 registers at the mid-run probe) | `tests/scan/run_scan.py` |
+| shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster passes (57,937 bits at `scan_out`, 57,679 registers at the mid-run probe), also on run 49's stitched netlist before its tree | `tests/scan/run_scan.py` |
 | four-state reset check | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, in CI | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 caught | tile 30 and 20, cluster 27 and 19 | `runs/bench_and_mutants.rst` |

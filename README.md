@@ -46,7 +46,7 @@ its third, unless the row names a later run.
 | static IR drop, functional | 3% per rail at 1.25 times the workload's power, both levels together | estimate only: the redesigned cluster grid reads 1.28% (VDD) and 1.27% (VSS) grid-only with the tiles' measured power raised by 1.25 and fed from the bumps, 1.72% and 1.73% with the tile's drop; the grid of runs 22 and 23 read 4.32% and 4.77% in the same estimate; not yet judged by `signoff` ir with the bump feed points on a routed database | `make ir-grid-cluster`, `runs/cluster_grid_drop.rst`, `runs/ir_drop.rst` |
 | static IR drop, shift | 3% per rail, every chain toggling | 0.473% (VDD) and 0.516% (VSS): cluster 0.399% and 0.446%, tile 0.074% and 0.070% | run 23 `check_shift_ir` of the cluster, with the tile's own check |
 | static IR drop, tile share | 0.4% at the workload's power | 0.353% (VDD) and 0.365% (VSS) at 40.59 mW, so 0.047% and 0.035% in hand | run 46 `signoff` ir of the tile |
-| scan enable in capture | from its sampling register to every SE pin within the 5 ns before the next phase edge, at SS and FF | estimate, flat on run 48's global route: 58,203 SE pins, setup +1,960.4 ps (SS) and +3,068.3 ps (FF), hold +4,391.2 and +4,638.4 ps; `signoff` capture times it from now on, not yet run on the cluster | `check_flat_timing`, `runs/cluster_back_end.rst` (Thirteenth pass) |
+| scan enable in capture | from its sampling register to every SE pin within the 5 ns before the next phase edge, at SS and FF | estimate, flat on run 49's global route: 58,203 SE pins, setup +2,118.4 ps (SS) and +3,049.3 ps (FF), hold +4,428.4 and +4,680.3 ps (run 48: +1,960.4 and +3,068.3, +4,391.2 and +4,638.4); `signoff` capture times it from now on, not yet run on the cluster | `check_flat_timing`, `runs/cluster_back_end.rst` (Thirteenth and Fourteenth passes) |
 | scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 474 lockup latches where chains change clock (run 49) | `stitch_scan`, `check_floorplan` |
 | test-mode hold, cluster | clean in shift at SS and FF | estimate, run 49's tree stage: shift +10.0 ps (SS and FF), capture +11.1 ps (SS) and +7.7 ps (FF); run 48, before the stream ports' link side moved to the column clocks: -423.8 ps (SS) and -339.3 ps (FF) at the link inputs on phases 1 to 3; not yet judged by `signoff` | tree stage, `runs/cluster_back_end.rst` (Fourteenth pass) |
 | shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster passes (57,937 bits at `scan_out`, 57,679 registers at the mid-run probe), also on run 49's stitched netlist before its tree | `tests/scan/run_scan.py` |

@@ -148,7 +148,9 @@ What stands open, in the order of the work it needs:
   placement estimate. The rows of `signoff/pending` for hold in shift and
   capture stay until `signoff` judges a routed run 49. The flow still keeps
   hold repair off the edge link inputs, whose functional setup has 8 ps to
-  spare.
+  spare. The flat timing check, which times the tile registers themselves,
+  reads -9.5 ps of hold at FF at tile (0,3)'s east input on run 49's global
+  route (estimate) and stays listed in `signoff/pending`.
 - Scan enable. Its net is buffered as a chain of 43 cells, 3.45 ns at SS
   on run 48's global route against the 5 ns window, not as a tree. The flat
   check's scan-enable report was seen to fail on a tile whose `scan_en` net

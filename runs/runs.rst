@@ -508,7 +508,7 @@ the placement report, or of the routing stage where the row says so.
      - not read
      - -5.1 (global route, flow mode, SS); second tree stage, hold sessions: shift +10.0 (SS), capture +11.1 (SS) and +7.7 (FF), func +7.4 (SS) and +10.0 (FF); shift at FF +10.0 on the final tree database (0 endpoints below 0); first tree stage: -5.0 at the upper tile (1,3)'s east and north inputs in shift at FF, 42 endpoints
      - 0 (global route)
-     - detailed route started at 22:20 UTC: 45,193 and 8,665 router violations after its first two passes (run 41: 45,384 and 8,336), not finished when recorded
+     - detailed route started at 22:20 UTC: 45,193, 8,665, 6,160, 278, 108 and 100 router violations after its first six passes (run 41: 45,384, 8,336 and 5,896 after three), 57 at 01:56 UTC and still running when recorded
      - 501.768 x 346.14 um; global route 1,615,068 um; chain wire 70,411 um (run 48: 65,245)
      - stream regions at FF +12.8, +14.1, +16.9 and +18.2 ps from the tile registers' mean (window -10 to +30); tile clock pins 263.2 to 280.2 ps at SS; 474 lockup latches where chains change clock; the rebuilt tile's GDS is identical to run 46's (see the cluster back-end record, Fourteenth pass)
 

@@ -300,11 +300,13 @@ Found in the project
        (columns 2 and 3 get a clock edge then), and with every input toggling
        in shift and capture a sender of tile (1,2) failed at that instant too.
      - minor (simulation only)
-     - The guard judges nothing while the bench's test-mode flag
-       (``rdc_pkg::test_mode_seen``, set with the pin) is high, and waits for
-       a reset after it falls.
-     - ``+test=scan``, whose last two passes enter test mode on those inputs
-       and run traffic after the reset
+     - The guard judges nothing while test mode is set, and waits for a
+       reset after it ends. The test controller copies the ``test_mode``
+       pin to the guards (``rdc_pkg::test_mode_seen``) in simulation, in a
+       process that waits on the pin, which Verilator runs ahead of the
+       tiles' clocked processes at the column clocks' edge.
+     - ``+test=scan``, whose last two passes drive only the pins, enter test
+       mode on those inputs and run traffic after the reset
 
 Review of the clock structure
 -----------------------------

@@ -116,7 +116,7 @@ package rdc_pkg;
   localparam int REG_CHANNEL_SPAN = 'h20;
 
   // Test mode as the assertion guards see it
-  // The bench sets it with the test_mode pin. Synthesis leaves it unused.
+  // The test controller copies the test_mode pin here in simulation.
   bit test_mode_seen;
 
 endpackage
@@ -129,12 +129,10 @@ endpackage
 // clear does not wait for the module's clock, because the sampled scan_en
 // stays low in capture and for the first test_clk edges of a shift, and
 // columns 2 and 3 get a clock edge in the very instant that test_mode rises.
-// A module sees test mode through test_mode_seen, which the bench sets in the
-// same step as the pin. A copy made inside the cluster reached those columns
-// only after that edge, and an upward name to the cluster's pin leaves a tile
-// that cannot be elaborated alone. The flag is simulation state cleared at
-// time zero, so a random register start cannot set it. Expand the macro only
-// in code that synthesis skips.
+// A module sees test mode through test_mode_seen, which the test controller
+// copies from the cluster's test_mode pin. A tile elaborated alone sees it low.
+// The flag is simulation state cleared at time zero, so a random register
+// start cannot set it. Expand the macro only in code that synthesis skips.
 `define RDC_CHECKING(checking, clk, reset, scan_en) \
   bit checking``_armed = 1'b0; \
   logic checking; \

@@ -1,6 +1,8 @@
 // Test controller
 
-module rdc_test_controller (
+module rdc_test_controller
+  import rdc_pkg::*;
+(
   input  logic test_clk,
   input  logic test_mode,
   input  logic scan_en,
@@ -59,5 +61,25 @@ module rdc_test_controller (
   end
 
   assign scan_enable = test_mode && scan_en_sampled;
+
+  // Check the counter, and tell the assertion guards of test mode
+  // The guards read rdc_pkg::test_mode_seen, and the tiles of columns 2 and 3
+  // get a clock edge in the instant that test_mode rises. The copy therefore
+  // runs in a process that waits on the pin: Verilator runs it ahead of the
+  // tiles' clocked processes, where a combinational copy ran after them.
+`ifndef SYNTHESIS
+  bit phase_known = 1'b0;
+
+  always @(test_mode) begin
+    test_mode_seen = test_mode;
+  end
+
+  always_ff @(posedge test_clk) begin
+    if (phase_known) begin
+      assert (phase[3:2] == ~phase[1:0]);
+    end
+    phase_known <= 1'b1;
+  end
+`endif
 
 endmodule

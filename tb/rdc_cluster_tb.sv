@@ -954,9 +954,8 @@ module rdc_cluster_tb;
 
   // Time and resets
 
-  // Set the test_mode pin, and the assertion guards' view of it first
+  // Set the test_mode pin alone, as a chip-level simulation would
   task automatic set_test_mode(input bit value);
-    rdc_pkg::test_mode_seen = value;
     test_mode = value;
   endtask
 

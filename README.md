@@ -97,6 +97,17 @@ The RTL is frozen. A later change needs a finding in the design review with
 the failing test or report that asks for it. `make test` runs the bench's
 line and branch coverage at both levels beside the bench and the mutants.
 
+The design's assertions judge only after a module's reset in the functional
+mode. In simulation the test controller copies the `test_mode` pin to every
+module's assertion guard, so a simulation that drives only the pins enters
+shift and capture with any link input and fires no assertion, and the
+assertions judge again after the next reset. The bench test `scan` drives
+only the pin (design review row 48). The copy runs in a process that waits
+on the pin, which Verilator runs ahead of the tiles' clocked processes at
+the clock edge that columns 2 and 3 get as `test_mode` rises. The language
+does not fix that order, and the test mode entry has been simulated in
+Verilator alone, because the bench does not build in Icarus.
+
 ## Open
 
 Every miss of the cluster's `signoff` run and own checks stands in
@@ -156,10 +167,6 @@ What stands open, in the order of the work it needs:
   check's scan-enable report was seen to fail on a tile whose `scan_en` net
   was made slow, by hand on that estimate; `make checks-bad` does not run
   that case, because it needs the cluster's final database.
-- Assertion guard. The modules' assertions learn of test mode from
-  `rdc_pkg::test_mode_seen`, which the bench sets with the `test_mode` pin
-  (`set_test_mode`). A bench that drives the pin alone gets a guard that
-  clears only on the sampled scan enable.
 - Parasitics of the tree's nets. The tree stage gives each buffer and its
   output net one name, and the timer then reads the SPEF node `NAME:INDEX`
   as a pin of the instance and drops the net's wires (62 clock nets). The

@@ -508,7 +508,16 @@ the placement report, or of the routing stage where the row says so.
      - not read
      - -5.1 (global route, flow mode, SS); second tree stage, hold sessions: shift +10.0 (SS), capture +11.1 (SS) and +7.7 (FF), func +7.4 (SS) and +10.0 (FF); shift at FF +10.0 on the final tree database (0 endpoints below 0); first tree stage: -5.0 at the upper tile (1,3)'s east and north inputs in shift at FF, 42 endpoints
      - 0 (global route)
-     - detailed route started at 22:20 UTC: 45,193, 8,665, 6,160, 278, 108 and 100 router violations after its first six passes (run 41: 45,384, 8,336 and 5,896 after three), 57 at 01:56 UTC and still running when recorded
+     - detailed route started at 22:20 UTC: 45,193, 8,665, 6,160, 278, 108 and 100 router violations after its first six passes (run 41: 45,384, 8,336 and 5,896 after three), 57 at 01:56 UTC, then lost with its session; run 50 routed it again
      - 501.768 x 346.14 um; global route 1,615,068 um; chain wire 70,411 um (run 48: 65,245)
      - stream regions at FF +12.8, +14.1, +16.9 and +18.2 ps from the tile registers' mean (window -10 to +30); tile clock pins 263.2 to 280.2 ps at SS; 474 lockup latches where chains change clock; the rebuilt tile's GDS is identical to run 46's (see the cluster back-end record, Fourteenth pass)
-
+   * - 50
+     - cluster
+     - run 49's global route routed in detail through ``make`` (30 passes, 3 hours 50 minutes on 14 threads), then the final stage in a scratch build folder without the repair on the routed database, with the tree's 71 nets renamed apart from their buffers by hand; ``signoff`` slack, clocks and electrical
+     - -26.2 (``signoff`` setup/func/SS, 18 endpoints); -15.7 at ``s_axil_phase`` (output setup)
+     - -190.1 (``signoff`` setup/func/SS)
+     - ``signoff``: func -5.2 (SS), -14.7 (TT), -20.8 (FF, 103 endpoints); shift and capture -6.6 (SS, 4 endpoints), -3.8 (TT), -6.5 (FF, 48 endpoints), output -2.6 at ``link_north0_vec_credit_out`` (FF); the link inputs on phases 1 to 3 pass; flat check -3.9 (SS) and -30.0 (FF) in shift and capture at tile (0,3)'s east input
+     - 0 (global route)
+     - 54 router violations after 30 passes (100 after the sixth), 47 on M6 at the lower tiles' edges; drc not run
+     - 501.768 x 346.14 um
+     - not repaired after routing; electrical: 986 pins over the slew limit at SS and 4 over capacitance; scan enable in capture, flat on the routed wires: setup +2,236.5 ps (SS) and +3,108.0 ps (FF), hold +4,372.9 and +4,626.3 ps; the clocks check had not ended when recorded (see the cluster back-end record, Fifteenth pass)

@@ -21,8 +21,9 @@ routes to the end (run 41: no router violation after 9 passes), but the
 repair on its routed database (run 43) was lost unfinished with its
 machine, and the cluster has no final database or `signoff` run since.
 Run 49 moved the link side of each stream port to its column's clock, which
-gives every shift phase registers of the cluster, and reached its global
-route. The RTL is frozen. The table gives the targets of the specification
+gives every shift phase registers of the cluster. Run 50 routed it in detail
+and had `signoff` time it (slack, clocks and electrical) before any repair
+on the routed database. The RTL is frozen. The table gives the targets of the specification
 against what has been measured, each with the run that measured it.
 
 ## Targets and results
@@ -35,7 +36,7 @@ its third, unless the row names a later run.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +16.5 ps (func, SS), hold +9.8 ps (FF) | run 46, `runs/tile_back_end.rst` |
-| core clock at SS, cluster | 1,111 ps | `signoff` slack passes 21 of 45 items: func setup -231.5 ps at SS (147 endpoints), func hold -25.7 ps at FF (857 endpoints); shift setup -2.6 ns at link inputs and -2.3 ns at link outputs | `runs/cluster_back_end.rst` |
+| core clock at SS, cluster | 1,111 ps | `signoff` slack passes 32 of 45 items before the repair on the routed database: func setup -26.2 ps at SS (18 endpoints) and -15.7 ps at `s_axil_phase`, func hold -20.8 ps at FF (103 endpoints) | run 50, `runs/cluster_back_end.rst` (Fifteenth pass) |
 | sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.785 of 8 lane operations per cycle (97.3%), `LANES` = 1 | `signoff` bench, `runs/bench_and_mutants.rst` |
 | tile size | about 28,000 cells, 8 SRAMs | 25,394 cells after synthesis, 27,712 placed | `signoff` size |
 | shared logic size | about 16,000 cells | 85,049 logic cells | `signoff` size; listed in `signoff/pending` |
@@ -46,9 +47,9 @@ its third, unless the row names a later run.
 | static IR drop, functional | 3% per rail at 1.25 times the workload's power, both levels together | estimate only: the redesigned cluster grid reads 1.28% (VDD) and 1.27% (VSS) grid-only with the tiles' measured power raised by 1.25 and fed from the bumps, 1.72% and 1.73% with the tile's drop; the grid of runs 22 and 23 read 4.32% and 4.77% in the same estimate; not yet judged by `signoff` ir with the bump feed points on a routed database | `make ir-grid-cluster`, `runs/cluster_grid_drop.rst`, `runs/ir_drop.rst` |
 | static IR drop, shift | 3% per rail, every chain toggling | 0.473% (VDD) and 0.516% (VSS): cluster 0.399% and 0.446%, tile 0.074% and 0.070% | run 23 `check_shift_ir` of the cluster, with the tile's own check |
 | static IR drop, tile share | 0.4% at the workload's power | 0.353% (VDD) and 0.365% (VSS) at 40.59 mW, so 0.047% and 0.035% in hand | run 46 `signoff` ir of the tile |
-| scan enable in capture | from its sampling register to every SE pin within the 5 ns before the next phase edge, at SS and FF | estimate, flat on run 49's global route: 58,203 SE pins, setup +2,118.4 ps (SS) and +3,049.3 ps (FF), hold +4,428.4 and +4,680.3 ps (run 48: +1,960.4 and +3,068.3, +4,391.2 and +4,638.4); `signoff` capture times it from now on, not yet run on the cluster | `check_flat_timing`, `runs/cluster_back_end.rst` (Thirteenth and Fourteenth passes) |
+| scan enable in capture | from its sampling register to every SE pin within the 5 ns before the next phase edge, at SS and FF | flat on run 50's routed and extracted wires: 58,203 SE pins, setup +2,236.5 ps (SS) and +3,108.0 ps (FF), hold +4,372.9 and +4,626.3 ps; `signoff` capture passes setup at SS and FF | `check_flat_timing` by hand, `runs/cluster_back_end.rst` (Fifteenth pass) |
 | scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 474 lockup latches where chains change clock (run 49) | `stitch_scan`, `check_floorplan` |
-| test-mode hold, cluster | clean in shift at SS and FF | estimate, run 49's tree stage: shift +10.0 ps (SS and FF), capture +11.1 ps (SS) and +7.7 ps (FF); run 48, before the stream ports' link side moved to the column clocks: -423.8 ps (SS) and -339.3 ps (FF) at the link inputs on phases 1 to 3; not yet judged by `signoff` | tree stage, `runs/cluster_back_end.rst` (Fourteenth pass) |
+| test-mode hold, cluster | clean in shift at SS and FF | `signoff` before the repair on the routed database: shift and capture -6.6 ps at SS (4 endpoints, `scan_in[1]`) and -6.5 ps at FF (48 endpoints, strip registers on `shift_phase0`), -2.6 ps at one link output at FF; the link inputs on phases 1 to 3 pass (run 48: -423.8 ps at SS and -339.3 ps at FF there) | run 50, `runs/cluster_back_end.rst` (Fifteenth pass) |
 | shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster passes (57,937 bits at `scan_out`, 57,679 registers at the mid-run probe), also on run 49's stitched netlist before its tree | `tests/scan/run_scan.py` |
 | four-state reset check | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, in CI | `signoff` coverage |
@@ -111,9 +112,10 @@ Verilator alone, because the bench does not build in Icarus.
 ## Open
 
 Every miss of the cluster's `signoff` run and own checks stands in
-`signoff/pending` with its figure. The cluster has had no `signoff` run on
-a routed database since run 22, whose detailed route ended after one pass.
-What stands open, in the order of the work it needs:
+`signoff/pending` with its figure. The cluster's last complete `signoff`
+run is run 22's, whose detailed route ended after one pass. Run 50's
+routed database was judged for slack, clocks and electrical alone, before
+its repair. What stands open, in the order of the work it needs:
 
 - Repair and sign-off of the routed cluster. Run 41's detailed route ended
   with no router violation after 9 passes in 3 hours 50 minutes. Its repair
@@ -126,22 +128,25 @@ What stands open, in the order of the work it needs:
   machine, run 48 rebuilt it to its global route (no overflow, -42.2 ps on
   the estimate) with the capture constraints that time the scan enable.
   Run 49, with the stream ports' link side on the column clocks, reached
-  its global route (no overflow, -35.6 ps on the estimate); its detailed
-  route, repair, final stage and `signoff` run are still to run.
+  its global route (no overflow, -35.6 ps on the estimate). Run 50 routed
+  it in detail to 54 router violations after 30 passes, all at the edges of
+  the lower tiles, and `signoff` timed it without the repair. The repair
+  (func, shift and capture at SS and FF), its detailed route, the final
+  stage and a complete `signoff` run are still to run.
 - Time. A `make signoff` from an empty build folder takes longer than one
   working session on this machine: the cluster takes about 71 minutes to its
-  global route, 3 hours 50 minutes to route in detail on 14 threads, and the
+  global route, 3 hours 50 minutes to route in detail on 14 threads (run
+  50, 30 passes), and the
   repair's detailed route costs passes as long as the first route's, since
   each pass checks the whole die even where the router keeps the routed
   wires (run 44); the cluster's `signoff` run took about 3 hours 40 minutes
   in run 22. Make's stages resume from the build folder, so the run can go
   on across sessions only where the build folder outlives the session.
-- Cluster setup at SS. Run 41 read -36.1 ps after the tree stage's repair
-  and -42.1 ps on its global route (vector-store step counters,
-  `m_axi_arready`, `s_axil_phase`). On its extracted routed database, func
-  read -101.5 ps before the repair and +1.5 ps after the setup repair, with
-  `s_axil_phase` now driven from its register through one inverter
-  (`runs/cluster_back_end.rst`, Eleventh pass).
+- Cluster setup at SS. Run 41 read -101.5 ps on its extracted routed
+  database before the repair and +1.5 ps after the setup repair, with
+  `s_axil_phase` driven from its register through one inverter
+  (`runs/cluster_back_end.rst`, Eleventh pass). `signoff` reads -26.2 ps
+  on run 50's routed database before the repair.
 - Insertion delay. Run 49's strip registers clock -51.2 to +57.5 ps from
   the tile registers' mean at SS against a 30 ps window, the latest at
   557.6 ps (600 allowed), on the placement estimate (run 41: -20.9 to
@@ -154,25 +159,28 @@ What stands open, in the order of the work it needs:
   those links missed hold by about the tile registers' latency (-423.8 ps at
   SS and -339.3 ps at FF in run 48's tree stage). The link side of each
   stream port now runs on its column's clock, whose tree puts it about 20 ps
-  after the tile registers (design review rows 39 and 49 to 52). Run 49's
-  tree stage reads no hold miss in shift or capture at SS or FF on the
-  placement estimate. The rows of `signoff/pending` for hold in shift and
-  capture stay until `signoff` judges a routed run 49. The flow still keeps
-  hold repair off the edge link inputs, whose functional setup has 8 ps to
-  spare. The flat timing check, which times the tile registers themselves,
-  reads -9.5 ps of hold at FF at tile (0,3)'s east input on run 49's global
-  route (estimate) and stays listed in `signoff/pending`.
-- Scan enable. Its net is buffered as a chain of 43 cells, 3.45 ns at SS
-  on run 48's global route against the 5 ns window, not as a tree. The flat
+  after the tile registers (design review rows 39 and 49 to 52). On run 50's
+  routed database `signoff` passes hold at those inputs in shift and
+  capture at SS, TT and FF. The misses left in those modes are a few
+  picoseconds at strip registers, one scan input and one link output,
+  before the repair on the routed database, and each stands in
+  `signoff/pending` under its own item. The flow still keeps hold repair
+  off the edge link inputs, whose functional setup has 8 ps to spare. The
+  flat timing check, which times the tile registers themselves and counts
+  the phase budgets from them too, reads -30.0 ps of hold at FF at tile
+  (0,3)'s east input on run 50 and stays listed in `signoff/pending`.
+- Scan enable. Its net is buffered as a chain of 43 cells, not as a tree.
+  It keeps 2,236.5 ps of its 5 ns window at SS on run 50's routed wires. The flat
   check's scan-enable report was seen to fail on a tile whose `scan_en` net
   was made slow, by hand on that estimate; `make checks-bad` does not run
   that case, because it needs the cluster's final database.
 - Parasitics of the tree's nets. The tree stage gives each buffer and its
   output net one name, and the timer then reads the SPEF node `NAME:INDEX`
-  as a pin of the instance and drops the net's wires (62 clock nets). The
-  repair's extraction renames those nets, so the final database and
+  as a pin of the instance and drops the net's wires (71 clock nets in run
+  50). The repair's extraction renames those nets, so the final database and
   `signoff` see them right; figures read before run 43 from an extracted
-  cluster lacked them. The tree stage itself is unchanged until the
+  cluster lacked them. Run 50 skipped the repair, and its nets were renamed
+  by hand in the same way before timing. The tree stage itself is unchanged until the
   cluster is next rebuilt from its tree, as is the repair script's copy of
   the tree stage's walk from a link port to its tile pin.
 - The `rtl` check has not been run on a final cluster netlist since

@@ -309,6 +309,71 @@ proc free_place {inst} {
 # reads them without parasitics.
 
 if {$::env(ECO_SESSION) eq [lindex $route_eco_sessions end]} {
+  # Take off the wires that the first route left in violation
+  # Started on the routed database, the router stopped with DRT-1231 at the
+  # north pins of tiles (0,1) and (0,2), one new pin in each attempt, and each
+  # pin's net carried a short of the first route against the tile's edge
+  # (run 51). Those nets, and the nets of every tile pin within a micron of
+  # such a marker, go back to their global routes before the route starts.
+  set units [$block getDbUnitsPerMicron]
+  set marker_nets {}
+  set marker_boxes {}
+  set report [open $out_dir/route_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^violation type: } $line]} {
+      continue
+    }
+    if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regexp {^net:(.*)$} $source -> name]} {
+          continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "route_eco: net $name of the first route's report is not in the design"
+        }
+        if {![$net isSpecial]} {
+          dict set marker_nets [$net getName] $net
+        }
+      }
+      continue
+    }
+    if {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer \S+$} $line -> x1 y1 x2 y2]} {
+      lappend marker_boxes [list [expr {round(($x1 - 1) * $units)}] [expr {round(($y1 - 1) * $units)}] \
+        [expr {round(($x2 + 1) * $units)}] [expr {round(($y2 + 1) * $units)}]]
+      continue
+    }
+    error "route_eco: unread line in the first route's report: $line"
+  }
+  close $report
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach box $marker_boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$pin xMin] <= $x2 && [$pin xMax] >= $x1 && [$pin yMin] <= $y2 && [$pin yMax] >= $y1} {
+          dict set marker_nets [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $marker_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route_eco: [llength $marker_boxes] markers of the first route, [dict size $marker_nets] nets at them taken back to their global routes"
+
   # Route the changed nets in detail
   # The router can stop with DRT-1231 at a pin that the repair did not touch,
   # where the pin reaches a few nanometres into a worker's box and none of its
@@ -331,21 +396,42 @@ if {$::env(ECO_SESSION) eq [lindex $route_eco_sessions end]} {
     if {!$failed} {
       break
     }
-    if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log]
+    if {$attempt >= 5 || ![llength $pins]} {
       error "route_eco: detailed route failed: $message"
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-      error "route_eco: detailed route failed at $inst_name/$pin_name, which is not in the design"
-    }
-    if {"$inst_name/$pin_name" ni $stopped_pins} {
+
+    # Take off the wires of each new pin's net
+    # Every pin that an attempt names is handled, since the router's threads
+    # can stop at several.
+    set new_pins 0
+    foreach {match inst_name pin_name} $pins {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        error "route_eco: detailed route failed at $inst_name/$pin_name, which is not in the design"
+      }
+      if {"$inst_name/$pin_name" in $stopped_pins} {
+        continue
+      }
       lappend stopped_pins "$inst_name/$pin_name"
+      incr new_pins
       set net [[$inst findITerm $pin_name] getNet]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      puts "route_eco: no access point at $inst_name/$pin_name, its net's wires taken off, route again"
+      puts "route_eco: no access point at $inst_name/$pin_name, its net's wires taken off"
+    }
+    if {$new_pins} {
+      puts "route_eco: route again"
       continue
+    }
+
+    # Move a standard cell that stops the route again
+    # A tile is never moved, since its place is the floorplan's.
+    lassign [lrange $pins 1 2] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {[[$inst getMaster] isBlock]} {
+      error "route_eco: detailed route failed again at tile pin $inst_name/$pin_name"
     }
     set place [free_place $inst]
     if {![llength $place]} {

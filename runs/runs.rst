@@ -520,4 +520,4 @@ the placement report, or of the routing stage where the row says so.
      - 0 (global route)
      - 54 router violations after 30 passes (100 after the sixth), 47 on M6 at the lower tiles' edges; drc not run
      - 501.768 x 346.14 um
-     - not repaired after routing; electrical: 986 pins over the slew limit at SS and 4 over capacitance; scan enable in capture, flat on the routed wires: setup +2,236.5 ps (SS) and +3,108.0 ps (FF), hold +4,372.9 and +4,626.3 ps; the clocks check had not ended when recorded (see the cluster back-end record, Fifteenth pass)
+     - not repaired after routing; electrical: 986 pins over the slew limit at SS and 4 over capacitance; scan enable in capture, flat on the routed wires: setup +2,236.5 ps (SS) and +3,108.0 ps (FF), hold +4,372.9 and +4,626.3 ps; clocks: port skew passes, tree fails (``test_clk`` drives the test controller's 5 registers with no buffer), clock slew 79.9 ps at 2 pins at TT; the final stage's Vt swap ran on tree nets without parasitics (see the cluster back-end record, Fifteenth pass)

@@ -297,98 +297,40 @@ proc free_place {inst} {
 }
 
 # Leave the detailed route to the last session
-# Started on a routed database, the router keeps the wires of every routed
-# net and in its first three passes routes only the nets without wires, but
-# each pass still checks the whole die: on the cluster the first pass took
-# 33 minutes and left 45,220 violations (run 41's repair), and on a clean
-# routed tile a restart with no change at all took a pass as long as the
-# first route's and left 197 spacing markers at clock pins (run 44). Markers
-# stay through those passes (1,048 to 1,062 in the first two passes of a
-# second session on the tile), so the route runs once, in the last session.
-# The nets changed here keep their new global routes, and the next session
-# reads them without parasitics.
+# Each route of the cluster takes hours (3 hours 50 minutes in run 50), so
+# it runs once, in the last session. The nets changed here keep their new
+# global routes, and the next session reads them without parasitics.
 
 if {$::env(ECO_SESSION) eq [lindex $route_eco_sessions end]} {
-  # Take off the wires that the first route left in violation
-  # Started on the routed database, the router stopped with DRT-1231 at the
-  # north pins of tiles (0,1) and (0,2), one new pin in each attempt, and each
-  # pin's net carried a short of the first route against the tile's edge
-  # (run 51). Those nets, and the nets of every tile pin within a micron of
-  # such a marker, go back to their global routes before the route starts.
-  set units [$block getDbUnitsPerMicron]
-  set marker_nets {}
-  set marker_boxes {}
-  set report [open $out_dir/route_drc.rpt]
-  while {[gets $report line] >= 0} {
-    if {[regexp {^violation type: } $line]} {
-      continue
-    }
-    if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {![regexp {^net:(.*)$} $source -> name]} {
-          continue
-        }
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-          error "route_eco: net $name of the first route's report is not in the design"
-        }
-        if {![$net isSpecial]} {
-          dict set marker_nets [$net getName] $net
-        }
-      }
-      continue
-    }
-    if {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer \S+$} $line -> x1 y1 x2 y2]} {
-      lappend marker_boxes [list [expr {round(($x1 - 1) * $units)}] [expr {round(($y1 - 1) * $units)}] \
-        [expr {round(($x2 + 1) * $units)}] [expr {round(($y2 + 1) * $units)}]]
-      continue
-    }
-    error "route_eco: unread line in the first route's report: $line"
-  }
-  close $report
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      set pin [$iterm getBBox]
-      foreach box $marker_boxes {
-        lassign $box x1 y1 x2 y2
-        if {[$pin xMin] <= $x2 && [$pin xMax] >= $x1 && [$pin yMin] <= $y2 && [$pin yMax] >= $y1} {
-          dict set marker_nets [$net getName] $net
-        }
-      }
-    }
-  }
-  dict for {name net} $marker_nets {
-    if {[$net getWire] ne "NULL"} {
+  # Route every signal net again from its global route
+  # Started on the routed database, the route stopped with DRT-1231 three
+  # times in run 51, each time losing every pass before it: at the north pins
+  # of tiles (0,1) and (0,2), whose nets carried the first route's shorts,
+  # then, with those 88 nets taken off, at the SE pins of two strip
+  # registers, in the first and in the third pass. The first SE pin ends
+  # 26 nm past x = 83.79 um, a multiple of seven gcells, which is taken to
+  # be a worker's edge (the router's default worker size, not read from its
+  # log). The route of the same design from its global route (run 50)
+  # stopped nowhere in 30 passes. So the wires of every signal net are taken
+  # off here, and the route starts from the global routes, which every net
+  # keeps.
+  set unwired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr unwired
     }
   }
-  puts "route_eco: [llength $marker_boxes] markers of the first route, [dict size $marker_nets] nets at them taken back to their global routes"
+  puts "route_eco: wires of $unwired nets taken off, the route starts from the global routes"
 
-  # Route the changed nets in detail
-  # The router can stop with DRT-1231 at a pin that the repair did not touch,
-  # where the pin reaches a few nanometres into a worker's box and none of its
-  # access points lies inside it. On the routed database this happened in the
-  # first pass at the scan-enable pin of an untouched register, 5 nm inside the
-  # box (run 37), where the route of the empty database had passed. The wires
-  # of that pin's net are then taken off, and the route starts again. Should the
-  # same pin stop it again, its cell is moved along its row by the fewest free
-  # sites and its nets follow in the incremental global route. At most five
+  # Route in detail
+  # The router can stop with DRT-1231 at a pin that reaches a few nanometres
+  # into a worker's box, none of whose access points lies inside it (run 37,
+  # the scan-enable pin of an untouched register). The wires of that pin's
+  # net are then taken off, and the route starts again. Should the same pin
+  # stop it again, its cell is moved along its row by the fewest free sites
+  # and its nets follow in the incremental global route. At most five
   # attempts are made.
-  # The route gets the pass limit of the first route. On a routed database
-  # the router's first three passes only route the nets without wires and
-  # leave the markers (run 44), so a limit of 10 passes would leave 7 to
-  # repair the 45,220 markers of run 43's first pass, where the first route
-  # needed 6 to repair 5,896.
   set route_command [list detailed_route -output_drc $out_dir/route_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
   set stopped_pins {}
   for {set attempt 1} {1} {incr attempt} {

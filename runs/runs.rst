@@ -521,3 +521,13 @@ the placement report, or of the routing stage where the row says so.
      - 54 router violations after 30 passes (100 after the sixth), 47 on M6 at the lower tiles' edges; drc not run
      - 501.768 x 346.14 um
      - not repaired after routing; electrical: 986 pins over the slew limit at SS and 4 over capacitance; scan enable in capture, flat on the routed wires: setup +2,236.5 ps (SS) and +3,108.0 ps (FF), hold +4,372.9 and +4,626.3 ps; clocks: port skew passes, tree fails (``test_clk`` drives the test controller's 5 registers with no buffer), clock slew 79.9 ps at 2 pins at TT; the final stage's Vt swap ran on tree nets without parasitics (see the cluster back-end record, Fifteenth pass)
+   * - 51
+     - cluster
+     - repair on run 50's routed database through ``make`` (func, shift and capture sessions at SS and FF, 25 minutes), then its detailed route, stopped
+     - -111.8 before the repair (func, SS, flow mode, extracted wires); -10.1 at ``s_axil_phase`` after the func session's setup repair, before its port driver moved (estimate, new nets on global routes)
+     - not read
+     - before the repair (flow mode): func -97.7 (SS) and -100.0 (FF), shift -18.0 (SS) and -31.0 (FF), capture +9.5 (SS) and -3.0 (FF); +5.0 after each session's hold repair (estimate, 899, 391 and 9 hold buffers)
+     - 0 (incremental global routes of the three sessions)
+     - route stopped three times with DRT-1231 (north pins of tiles (0,1) and (0,2), then the SE pins of two strip registers in passes 1 and 3); 45,112 and 24,621 violations after the two passes of its second attempt; stopped in the pin access of its third
+     - 501.768 x 346.14 um
+     - no repaired database; func session: 318 cells resized and 728 buffers for slew and capacitance; the repair's route now starts from the global routes (see the cluster back-end record, Sixteenth pass)

@@ -23,7 +23,9 @@ machine, and the cluster has no final database or `signoff` run since.
 Run 49 moved the link side of each stream port to its column's clock, which
 gives every shift phase registers of the cluster. Run 50 routed it in detail
 and had `signoff` time it (slack, clocks and electrical) before any repair
-on the routed database. The RTL is frozen. The table gives the targets of the specification
+on the routed database. Run 51's repair of that database ran, but its
+detailed route stopped three times on pins without access points and was
+cut short, so no repaired database exists yet. The RTL is frozen. The table gives the targets of the specification
 against what has been measured, each with the run that measured it.
 
 ## Targets and results
@@ -130,16 +132,19 @@ its repair. What stands open, in the order of the work it needs:
   Run 49, with the stream ports' link side on the column clocks, reached
   its global route (no overflow, -35.6 ps on the estimate). Run 50 routed
   it in detail to 54 router violations after 30 passes, all at the edges of
-  the lower tiles, and `signoff` timed it without the repair. The repair
-  (func, shift and capture at SS and FF), its detailed route, the final
-  stage and a complete `signoff` run are still to run.
+  the lower tiles, and `signoff` timed it without the repair. Run 51's
+  repair (func, shift and capture at SS and FF) ran in 25 minutes, but its
+  route on the routed database stopped with DRT-1231 three times, each
+  restart losing the passes before it (Sixteenth pass). The repair's route
+  now takes every signal wire off and routes from the global routes, as
+  run 50's route did without a stop. That route, the final stage and a
+  complete `signoff` run are still to run, about 4 hours 30 minutes in all.
 - Time. A `make signoff` from an empty build folder takes longer than one
   working session on this machine: the cluster takes about 71 minutes to its
   global route, 3 hours 50 minutes to route in detail on 14 threads (run
   50, 30 passes), and the
-  repair's detailed route costs passes as long as the first route's, since
-  each pass checks the whole die even where the router keeps the routed
-  wires (run 44); the cluster's `signoff` run took about 3 hours 40 minutes
+  repair's detailed route, which now routes every net again, takes about
+  as long; the cluster's `signoff` run took about 3 hours 40 minutes
   in run 22. Make's stages resume from the build folder, so the run can go
   on across sessions only where the build folder outlives the session.
 - Cluster setup at SS. Run 41 read -101.5 ps on its extracted routed
@@ -180,13 +185,18 @@ its repair. What stands open, in the order of the work it needs:
   50). The repair's extraction renames those nets, so the final database and
   `signoff` see them right; figures read before run 43 from an extracted
   cluster lacked them. Run 50 skipped the repair, and its nets were renamed
-  by hand in the same way before timing. The tree stage itself is unchanged until the
+  by hand in the same way before timing, but after its Vt swap
+  (`flow/eco.tcl`), which chose 936 swaps on the unread tree and does not
+  stop on unread parasitics. The tree stage itself is unchanged until the
   cluster is next rebuilt from its tree, as is the repair script's copy of
   the tree stage's walk from a link port to its tile pin.
 - The `rtl` check has not been run on a final cluster netlist since
   synthesis keeps each memory's width (`memory -nowiden`); it passes on run
-  31's stitched placement. The `clocks` check of run 22 missed port skew by
-  1.2 ps and clock slew at TT on 96 clock pins.
+  31's stitched placement.
+- Clocks. On run 50 the `clocks` check passes port skew in every mode and
+  corner, but `test_clk` drives the test controller's five registers with
+  no buffer between (the clock tree stage builds no tree for it), and two
+  clock pins exceed the 60 ps slew at TT (79.9 ps).
 - Cluster IR drop is an estimate (above) until `signoff`'s ir check runs on
   the repaired database with the bump feed points.
 - The shared logic is 85,049 logic cells against the 48,000 that the locked

@@ -216,8 +216,61 @@ proc net_driver {net} {
   return ""
 }
 
+# Buffer test_clk ahead of the test controller's registers
+# The tree stage builds no tree for test_clk, so its port net drives the
+# Johnson counter and the scan-enable sampling register directly, which the
+# sign-off clocks check refuses in every mode (run 50). One buffer at the
+# registers' centre drives them. A later session finds no register on the
+# port net and adds nothing.
+proc buffer_test_clock {} {
+  global route_test_clock_buffer
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm test_clk] getNet]
+  set loads {}
+  set x_sum 0
+  set y_sum 0
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
+      lappend loads $iterm
+      lassign [$inst getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+  }
+  if {![llength $loads]} {
+    return
+  }
+  set kept [$port_net isDoNotTouch]
+  $port_net setDoNotTouch 0
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $route_test_clock_buffer] test_clk_buffer]
+  set net [odb::dbNet_create $block test_clk_buffered]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $port_net setDoNotTouch $kept
+
+  # Keep the new clock net out of this session's repair too
+  global clock_nets
+  $net setDoNotTouch 1
+  lappend clock_nets $net
+
+  # Take off the port net's wires, which still reach the registers
+  if {[$port_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$port_net getWire]
+  }
+  $buffer setLocation [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  puts "route_eco: test_clk buffered by $route_test_clock_buffer ahead of [llength $loads] registers"
+}
+
 # Repair slew, setup and hold
 global_route -start_incremental
+buffer_test_clock
 if {[lindex $corners 0] eq "SS"} {
   repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
   repair_timing -setup -setup_margin $route_setup_margin -max_iterations $route_eco_setup_iterations

@@ -16,3 +16,7 @@ set eco_mode func
 # The inverter that drives a failing output port's buffer from its register
 # in the repair on the routed database
 set route_port_inverter INVx3_ASAP7_75t_SL
+
+# The buffer between the test_clk port and the test controller's registers,
+# added in the repair on the routed database
+set route_test_clock_buffer BUFx4_ASAP7_75t_SL

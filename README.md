@@ -196,7 +196,9 @@ its repair. What stands open, in the order of the work it needs:
 - Clocks. On run 50 the `clocks` check passes port skew in every mode and
   corner, but `test_clk` drives the test controller's five registers with
   no buffer between (the clock tree stage builds no tree for it), and two
-  clock pins exceed the 60 ps slew at TT (79.9 ps).
+  clock pins exceed the 60 ps slew at TT (79.9 ps). The repair on the
+  routed database now puts one buffer on `test_clk` ahead of those
+  registers; it has not yet run with it.
 - Cluster IR drop is an estimate (above) until `signoff`'s ir check runs on
   the repaired database with the bump feed points.
 - The shared logic is 85,049 logic cells against the 48,000 that the locked

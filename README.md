@@ -117,9 +117,9 @@ Every miss of the cluster's `signoff` run and own checks stands in
 `signoff/pending` with its figure. The cluster's last complete `signoff`
 run is run 22's, whose detailed route ended after one pass. Run 50's
 routed database was judged for slack, clocks, electrical, placement, grid,
-routing and lvs, before its repair and without its fill: placement passes,
-and routing and lvs find the router's 54 markers and 25 shorts on the same
-nets. What stands open, in the order of the work it needs:
+routing, lvs and drc, before its repair and without its fill: placement
+and drc pass, and routing and lvs find the router's 54 markers and 25
+shorts on the same nets. What stands open, in the order of the work it needs:
 
 - Repair and sign-off of the routed cluster. Run 41's detailed route ended
   with no router violation after 9 passes in 3 hours 50 minutes. Its repair

@@ -518,7 +518,7 @@ the placement report, or of the routing stage where the row says so.
      - -190.1 (``signoff`` setup/func/SS)
      - ``signoff``: func -5.2 (SS), -14.7 (TT), -20.8 (FF, 103 endpoints); shift and capture -6.6 (SS, 4 endpoints), -3.8 (TT), -6.5 (FF, 48 endpoints), output -2.6 at ``link_north0_vec_credit_out`` (FF); the link inputs on phases 1 to 3 pass; flat check -3.9 (SS) and -30.0 (FF) in shift and capture at tile (0,3)'s east input
      - 0 (global route)
-     - 54 router violations after 30 passes (100 after the sixth), 47 on M6 at the lower tiles' edges; drc not run
+     - 54 router violations after 30 passes (100 after the sixth), 47 on M6 at the lower tiles' edges; ``signoff``: 0 judged drc markers in 357 windows (GDS without fill), routing 54 markers and 25 shorts, lvs 2 shorts
      - 501.768 x 346.14 um
      - not repaired after routing; electrical: 986 pins over the slew limit at SS and 4 over capacitance; scan enable in capture, flat on the routed wires: setup +2,236.5 ps (SS) and +3,108.0 ps (FF), hold +4,372.9 and +4,626.3 ps; clocks: port skew passes, tree fails (``test_clk`` drives the test controller's 5 registers with no buffer), clock slew 79.9 ps at 2 pins at TT; the final stage's Vt swap ran on tree nets without parasitics (see the cluster back-end record, Fifteenth pass)
    * - 51

@@ -162,6 +162,12 @@ define route_eco
 	$(call flow_step,$(1),$(OPENROAD) -no_init -exit flow/fill.tcl,$(@D)/5_4_fill.log)
 endef
 
+# Route fixes in the cluster's final stage, ahead of the Vt swap
+# They straighten the links between the tile rows and move the M7 crossings
+# of the tiles off the ends of the supply straps.
+final_steps_rdc_cluster := scripts/straighten_links.py scripts/clear_strap_ends.py
+final_scripts_rdc_cluster := $(final_steps_rdc_cluster) scripts/wire_shapes.py scripts/flow_db.py
+
 # Back end of a level: scan chains, clock tree, routing, Vt swap, final views and GDS
 # $(1) level, $(2) its build folder, $(3) the tile's scan map for the
 # cluster's chains, $(4) macro LEFs and $(5) macro GDS for the stream
@@ -206,11 +212,18 @@ $(2)/5_route/$(if $(call eco_sessions,$(1)),5_2_routed.odb,5_route.odb): $(2)/5_
 	$$(call flow_step,$(1),$$(OPENROAD) -no_init -exit $$(firstword $$(detail_scripts_$(1))),$$(@D)/5_2_detail.log)
 
 $(2)/final/stamp: $(2)/5_route/5_route.odb constraints/$(1).sdc $$(call settings,$(1),route eco) flow/final.tcl \
-  flow/eco.tcl $$(timing_views_$(1)) $$(FLOW_COMMON) flow-force
+  flow/eco.tcl $$(final_scripts_$(1)) $$(timing_views_$(1)) $$(FLOW_COMMON) flow-force
 	$$(write_stamp)
 
 $(2)/final/$(1).odb: $(2)/final/stamp
 	$$(call flow_step,$(1),$$(OPENROAD) -no_init -exit flow/final.tcl,$$(@D)/6_1_final.log)
+	@for script in $(final_steps_$(1)); do \
+	  log=$$(@D)/6_1_$$$$(basename $$$$script .py).log; \
+	  echo "flow: $(1) $$$$script"; \
+	  LEVEL=$(1) $$(OPENROAD) -python -exit $$$$script $$@ $$(@D) > $$$$log 2>&1 || \
+	    { tail -25 $$$$log; echo "flow: $(1) failed, see $$$$log"; exit 1; }; \
+	  grep -E '^[a-z_]+: ' $$$$log | grep -v '^flow:' || true; \
+	done
 	$$(call flow_step,$(1),$$(OPENROAD) -no_init -exit flow/eco.tcl,$$(@D)/6_2_eco.log)
 	$$(call flow_step,$(1),$$(OPENROAD) -python -exit scripts/scan_map.py $$@ $$(@D)/$(1).scan_map.csv $(3),$$(@D)/6_3_map.log)
 

@@ -510,7 +510,7 @@ the placement report, or of the routing stage where the row says so.
      - 0 (global route)
      - detailed route started at 22:20 UTC: 45,193, 8,665, 6,160, 278, 108 and 100 router violations after its first six passes (run 41: 45,384, 8,336 and 5,896 after three), 57 at 01:56 UTC, then lost with its session; run 50 routed it again
      - 501.768 x 346.14 um; global route 1,615,068 um; chain wire 70,411 um (run 48: 65,245)
-     - stream regions at FF +12.8, +14.1, +16.9 and +18.2 ps from the tile registers' mean (window -10 to +30); tile clock pins 263.2 to 280.2 ps at SS; 474 lockup latches where chains change clock; the rebuilt tile's GDS is identical to run 46's (see the cluster back-end record, Fourteenth pass)
+     - stream regions at FF +12.8, +14.1, +16.9 and +18.2 ps from the tile registers' mean (window -10 to +30); tile clock pins 263.2 to 280.2 ps at SS; 474 lockup latches where chains change clock; the rebuilt tile's GDS was not streamed again until run 52 (see the cluster back-end record, Fourteenth pass)
    * - 50
      - cluster
      - run 49's global route routed in detail through ``make`` (30 passes, 3 hours 50 minutes on 14 threads), then the final stage in a scratch build folder without the repair on the routed database, with the tree's 71 nets renamed apart from their buffers by hand; ``signoff`` slack, clocks and electrical
@@ -531,3 +531,13 @@ the placement report, or of the routing stage where the row says so.
      - route stopped three times with DRT-1231 (north pins of tiles (0,1) and (0,2), then the SE pins of two strip registers in passes 1 and 3); 45,112 and 24,621 violations after the two passes of its second attempt; stopped in the pin access of its third
      - 501.768 x 346.14 um
      - no repaired database; func session: 318 cells resized and 728 buffers for slew and capacitance; the repair's route now starts from the global routes (see the cluster back-end record, Sixteenth pass)
+   * - 52
+     - tile
+     - run 49's rebuilt tile, its GDS streamed again by ``make``, then a full ``signoff`` run with ``--record`` (``-j 2``) at ``1760126``
+     - +16.1 (func, SS, ``signoff``)
+     - 0
+     - +9.8 (FF, ``signoff``)
+     - not read
+     - 0 judged markers (``signoff`` drc)
+     - 113.94 um square; routed wire 159,244 um
+     - SIGNOFF PASS, 28 checks passed, in 37 minutes; every own check passed; the first ``signoff`` run on this build folder failed lvs on run 46's GDS, which had not been streamed again (see the tile back-end record)

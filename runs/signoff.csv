@@ -33,10 +33,10 @@ rdc_tile,core_area_um2,12494.8
 rdc_tile,die_area_um2,12982.3
 rdc_tile,excepted_endpoints,0
 rdc_tile,exceptions,2
-rdc_tile,hold_slack_ns,0.009766
+rdc_tile,hold_slack_ns,0.009836
 rdc_tile,period_ns,1.111
-rdc_tile,power_mw,40.5885
-rdc_tile,setup_slack_ns,0.016479
+rdc_tile,power_mw,40.589
+rdc_tile,setup_slack_ns,0.016085
 rdc_tile,synth_cells,25394
 rdc_tile,timed_endpoints,25094
-rdc_tile,wire_length_um,159180
+rdc_tile,wire_length_um,159244

@@ -439,3 +439,57 @@ The SS view now carries ``scan_en`` arcs against ``clk``: setup 274.8 ps
 mode still holds ``scan_en`` at 0, so the tile's sign-off does not time its
 scan-enable tree; the cluster's capture mode times it through these arcs.
 
+
+Sign-off of the rebuilt tile (run 52)
+-------------------------------------
+
+The cluster's build of run 49 rebuilt the tile from its scan stitch, since
+the stitch script is an input of both levels, and the tile's RTL package
+has changed since run 46 in simulation code only (the assertion guard). Its
+GDS had not been streamed again, because only the cluster's GDS step asks
+for it, so the first ``signoff`` run on that build folder failed lvs with
+212,691 shapes of the database missing from the GDS. ``make`` then streamed
+the GDS from the rebuilt database, and the full ``signoff`` run with
+``--record`` (``-j 2``, 37 minutes, beside the cluster's detailed route)
+passed:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 99 s
+   PASS  slack        54 of 54 items passed, 1378 s
+   PASS  mutants      2 of 2 items passed, 2164 s
+   SIGNOFF PASS rdc_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 46
+     - run 52
+   * - func setup at SS
+     - +16.5 ps
+     - +16.1 ps
+   * - hold at FF
+     - +9.8 ps
+     - +9.8 ps
+   * - routed wire
+     - 159,180 um
+     - 159,244 um
+   * - power at the workload
+     - 40.589 mW
+     - 40.589 mW
+   * - port skew at SS
+     - 25.4 ps
+     - 25.5 ps
+   * - clock slew at TT
+     - 28.7 ps
+     - 28.0 ps
+   * - static drop
+     - 0.353% and 0.365%
+     - 0.365% (worst rail)
+
+``make checks-tile`` passed every own check on the rebuilt tile: insertion
+delay 247.4 ps at SS, 183.2 at TT and 147.1 at FF against 280, shift IR
+drop 0.074% and 0.070%, the shift simulation of 3,961 bits through all 8
+chains, the floorplan and the SLVT share (9.1%). ``runs/signoff.csv`` holds
+run 52's figures.

@@ -11,10 +11,10 @@ BF16 compute unit with FP32 accumulation and a memory unit of eight
 
 ![Routed tile](runs/rdc_tile_routed.png)
 
-The tile is signed off: on a new machine, `make` rebuilt it from an empty
-build folder and its full `signoff` run with `--record` ended in SIGNOFF
-PASS (run 46, 28 checks, at `7ab80e6`), with every own check passed, so
-`runs/signoff.csv` holds its figures. The cluster is not signed off. Its
+The tile is signed off: its full `signoff` run with `--record` on the tile
+that `make` rebuilt in run 49 ended in SIGNOFF PASS (run 52, 28 checks, at
+`1760126`), with every own check passed, so `runs/signoff.csv` holds its
+figures. The cluster is not signed off. Its
 last full `signoff` run (run 22) ended in SIGNOFF FAIL after a detailed
 route of one pass, and every miss stands in `signoff/pending`. The cluster
 routes to the end (run 41: no router violation after 9 passes), but the
@@ -30,14 +30,14 @@ against what has been measured, each with the run that measured it.
 
 ## Targets and results
 
-Tile figures are from run 46's sign-off run on the tile that `make` built
-from an empty build folder (`runs/tile_back_end.rst`). Cluster figures are from its
+Tile figures are from run 52's sign-off run on the tile that `make` rebuilt
+in run 49 (`runs/tile_back_end.rst`). Cluster figures are from its
 fourth pass (`runs/cluster_back_end.rst`), built by `make` from the stages of
 its third, unless the row names a later run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +16.5 ps (func, SS), hold +9.8 ps (FF) | run 46, `runs/tile_back_end.rst` |
+| core clock at SS, tile | 1,111 ps in every mode and corner | `signoff` slack passes 54 of 54 items: setup +16.1 ps (func, SS), hold +9.8 ps (FF) | run 52, `runs/tile_back_end.rst` |
 | core clock at SS, cluster | 1,111 ps | `signoff` slack passes 32 of 45 items before the repair on the routed database: func setup -26.2 ps at SS (18 endpoints) and -15.7 ps at `s_axil_phase`, func hold -20.8 ps at FF (103 endpoints) | run 50, `runs/cluster_back_end.rst` (Fifteenth pass) |
 | sustained matrix multiply | at least 7/8 of 8 x `LANES` | 7.785 of 8 lane operations per cycle (97.3%), `LANES` = 1 | `signoff` bench, `runs/bench_and_mutants.rst` |
 | tile size | about 28,000 cells, 8 SRAMs | 25,394 cells after synthesis, 27,712 placed | `signoff` size |
@@ -45,10 +45,10 @@ its third, unless the row names a later run.
 | tile outline | near-square, aspect <= 1.3, 52% | 113.94 um square, 52.2% | `signoff` placement, `check_floorplan` |
 | cluster outline | two rows of four tiles above a strip, channels <= 12 um | 501.768 x 346.14 um (173,682 um2), strip 100.20 um, channels 10 um | cluster floorplan |
 | SLVT share | at most 32% of cells | tile 9.1% routed; cluster with its tiles 9.0% routed | `check_vt_mix`, synthesis report |
-| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 247.1 ps at SS (run 46); cluster at SS: tile pins 369.8 to 477.2 ps, `clk` 744.9 ps flat, `clk_ctrl` 759.4 ps | `check_clock_tree` |
+| insertion delay | 280 ps in a tile, 270 ps to a tile pin, 600 ps on `clk`, 700 ps on `clk_ctrl` | tile 247.4 ps at SS (run 52); cluster at SS: tile pins 369.8 to 477.2 ps, `clk` 744.9 ps flat, `clk_ctrl` 759.4 ps | `check_clock_tree` |
 | static IR drop, functional | 3% per rail at 1.25 times the workload's power, both levels together | estimate only: the redesigned cluster grid reads 1.28% (VDD) and 1.27% (VSS) grid-only with the tiles' measured power raised by 1.25 and fed from the bumps, 1.72% and 1.73% with the tile's drop; the grid of runs 22 and 23 read 4.32% and 4.77% in the same estimate; not yet judged by `signoff` ir with the bump feed points on a routed database | `make ir-grid-cluster`, `runs/cluster_grid_drop.rst`, `runs/ir_drop.rst` |
 | static IR drop, shift | 3% per rail, every chain toggling | 0.473% (VDD) and 0.516% (VSS): cluster 0.399% and 0.446%, tile 0.074% and 0.070% | run 23 `check_shift_ir` of the cluster, with the tile's own check |
-| static IR drop, tile share | 0.4% at the workload's power | 0.353% (VDD) and 0.365% (VSS) at 40.59 mW, so 0.047% and 0.035% in hand | run 46 `signoff` ir of the tile |
+| static IR drop, tile share | 0.4% at the workload's power | 0.365% on the worst rail at 40.59 mW, so 0.035% in hand | run 52 `signoff` ir of the tile |
 | scan enable in capture | from its sampling register to every SE pin within the 5 ns before the next phase edge, at SS and FF | flat on run 50's routed and extracted wires: 58,203 SE pins, setup +2,236.5 ps (SS) and +3,108.0 ps (FF), hold +4,372.9 and +4,626.3 ps; `signoff` capture passes setup at SS and FF | `check_flat_timing` by hand, `runs/cluster_back_end.rst` (Fifteenth pass) |
 | scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 474 lockup latches where chains change clock (run 49) | `stitch_scan`, `check_floorplan` |
 | test-mode hold, cluster | clean in shift at SS and FF | `signoff` before the repair on the routed database: shift and capture -6.6 ps at SS (4 endpoints, `scan_in[1]`) and -6.5 ps at FF (48 endpoints, strip registers on `shift_phase0`), -2.6 ps at one link output at FF; the link inputs on phases 1 to 3 pass (run 48: -423.8 ps at SS and -339.3 ps at FF there) | run 50, `runs/cluster_back_end.rst` (Fifteenth pass) |
@@ -56,7 +56,7 @@ its third, unless the row names a later run.
 | four-state reset check | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, in CI | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 caught | tile 30 and 20, cluster 27 and 19 | `runs/bench_and_mutants.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks, run 46); cluster: run 22, SIGNOFF FAIL with 14 checks passed, lvs failed and 10 open, misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks, run 52); cluster: run 22, SIGNOFF FAIL with 14 checks passed, lvs failed and 10 open, misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
 
 ## Documents
 

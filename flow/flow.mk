@@ -144,10 +144,10 @@ check-floorplan-bad: $(TILE)/3_place/3_place.odb
 # in one session a mode and fills the rows after it.
 detail_scripts_rdc_tile := flow/detail_route.tcl
 detail_scripts_rdc_cluster := flow/route_to_clean.tcl
-eco_scripts_rdc_cluster := flow/route_extract.tcl flow/route_eco.tcl flow/fill.tcl
+eco_scripts_rdc_cluster := flow/route_extract.tcl flow/route_eco.tcl flow/route_eco_detail.tcl flow/fill.tcl
 eco_sessions = $(shell sed -n 's/^set route_eco_sessions {\(.*\)}/\1/p' flow/$(1)/route.cfg.tcl)
 
-# Repair the routed database, one session a mode, then fill
+# Repair the routed database, one session a mode, route it, then fill
 # Each session reads the parasitics extracted after the one before.
 define route_eco
 	@cp $(@D)/5_2_routed.odb $(@D)/5_3_eco.odb
@@ -159,6 +159,7 @@ define route_eco
 	    { tail -25 $$log; echo "flow: $(1) failed, see $$log"; exit 1; }; \
 	  grep -E '^[a-z_]+: ' $$log | grep -v '^flow:' || true; \
 	done
+	$(call flow_step,$(1),$(OPENROAD) -no_init -exit flow/route_eco_detail.tcl,$(@D)/5_3_eco_route.log)
 	$(call flow_step,$(1),$(OPENROAD) -no_init -exit flow/fill.tcl,$(@D)/5_4_fill.log)
 endef
 

@@ -321,37 +321,9 @@ puts "route_eco: [dict size $touched] nets of new and changed cells"
 global_route -end_incremental -verbose -congestion_report_file $out_dir/congestion_eco.rpt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Return a free place (dbu) for an instance, a few sites along its row
-proc free_place {inst} {
-  set block [ord::get_db_block]
-  set box [$inst getBBox]
-  set site [[[$inst getMaster] getSite] getWidth]
-  set core [$block getCoreArea]
-  foreach sites {1 -1 2 -2 3 -3 4 -4} {
-    set x_min [expr {[$box xMin] + $sites * $site}]
-    set x_max [expr {[$box xMax] + $sites * $site}]
-    if {$x_min < [$core xMin] || $x_max > [$core xMax]} {
-      continue
-    }
-    set free 1
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {$other ne $inst && [$other_box xMin] < $x_max && [$other_box xMax] > $x_min &&
-          [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
-        set free 0
-        break
-      }
-    }
-    if {$free} {
-      return [list [expr {[lindex [$inst getLocation] 0] + $sites * $site}] [lindex [$inst getLocation] 1]]
-    }
-  }
-  return {}
-}
-
-# Leave the detailed route to the last session
+# Leave the detailed route to its own session after the last one
 # Each route of the cluster takes hours (3 hours 50 minutes in run 50), so
-# it runs once, in the last session. The nets changed here keep their new
+# it runs once, after the last session. The nets changed here keep their new
 # global routes, and the next session reads them without parasitics.
 
 if {$::env(ECO_SESSION) eq [lindex $route_eco_sessions end]} {
@@ -375,74 +347,8 @@ if {$::env(ECO_SESSION) eq [lindex $route_eco_sessions end]} {
     }
   }
   puts "route_eco: wires of $unwired nets taken off, the route starts from the global routes"
-
-  # Route in detail
-  # The router can stop with DRT-1231 at a pin that reaches a few nanometres
-  # into a worker's box, none of whose access points lies inside it (run 37,
-  # the scan-enable pin of an untouched register). The wires of that pin's
-  # net are then taken off, and the route starts again. Should the same pin
-  # stop it again, its cell is moved along its row by the fewest free sites
-  # and its nets follow in the incremental global route. At most five
-  # attempts are made.
-  set route_command [list detailed_route -output_drc $out_dir/route_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
-  set stopped_pins {}
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {tee -variable route_log $route_command} message]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log]
-    if {$attempt >= 5 || ![llength $pins]} {
-      error "route_eco: detailed route failed: $message"
-    }
-
-    # Take off the wires of each new pin's net
-    # Every pin that an attempt names is handled, since the router's threads
-    # can stop at several.
-    set new_pins 0
-    foreach {match inst_name pin_name} $pins {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-        error "route_eco: detailed route failed at $inst_name/$pin_name, which is not in the design"
-      }
-      if {"$inst_name/$pin_name" in $stopped_pins} {
-        continue
-      }
-      lappend stopped_pins "$inst_name/$pin_name"
-      incr new_pins
-      set net [[$inst findITerm $pin_name] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "route_eco: no access point at $inst_name/$pin_name, its net's wires taken off"
-    }
-    if {$new_pins} {
-      puts "route_eco: route again"
-      continue
-    }
-
-    # Move a standard cell that stops the route again
-    # A tile is never moved, since its place is the floorplan's.
-    lassign [lrange $pins 1 2] inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {[[$inst getMaster] isBlock]} {
-      error "route_eco: detailed route failed again at tile pin $inst_name/$pin_name"
-    }
-    set place [free_place $inst]
-    if {![llength $place]} {
-      error "route_eco: detailed route failed again at $inst_name/$pin_name, whose cell has no free place beside it"
-    }
-    set_routing_layers -signal $route_global_signal_layers -clock $clock_layers
-    global_route -start_incremental
-    $inst setLocation {*}$place
-    global_route -end_incremental -congestion_report_file $out_dir/congestion_eco_$attempt.rpt
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    check_placement
-    puts [format "route_eco: no access point at %s/%s again, its cell moved to (%.3f, %.3f) um, route again" \
-      $inst_name $pin_name [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
-  }
-  puts "route_eco: $mode at [join $corners +] done"
+  puts "route_eco: $mode at [join $corners +] repaired, detailed route next, in a session of its own"
 } else {
-  puts "route_eco: $mode at [join $corners +] repaired, detailed route left to the last session"
+  puts "route_eco: $mode at [join $corners +] repaired, detailed route left to its own session"
 }
 write_db $database

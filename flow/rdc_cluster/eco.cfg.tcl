@@ -20,3 +20,12 @@ set route_port_inverter INVx3_ASAP7_75t_SL
 # The buffer between the test_clk port and the test controller's registers,
 # added in the repair on the routed database
 set route_test_clock_buffer BUFx4_ASAP7_75t_SL
+
+# Passes of the detailed route after the repair
+# The route of the whole design from its global routes reaches its last
+# markers by its ninth pass (54 from the seventh to the thirtieth in run 50,
+# 51 after the ninth in run 53), all of them at the supply straps that the
+# final stage's route fixes clear. The route stops there, because the tenth
+# pass, the first on the guides' tiles, took the route of run 53 from 32 to
+# 47 GB.
+set route_eco_iterations 10

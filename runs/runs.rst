@@ -541,3 +541,13 @@ the placement report, or of the routing stage where the row says so.
      - 0 judged markers (``signoff`` drc)
      - 113.94 um square; routed wire 159,244 um
      - SIGNOFF PASS, 28 checks passed, in 37 minutes; every own check passed; the first ``signoff`` run on this build folder failed lvs on run 46's GDS, which had not been streamed again (see the tile back-end record)
+   * - 53
+     - cluster
+     - repair on run 50's routed database through ``make`` (func, shift and capture sessions at SS and FF, the first with a buffer on ``test_clk``), then a route of every signal net from its global route in the last session's process, stopped by the machine's memory
+     - -111.8 before the repair (func, SS, flow mode, extracted wires)
+     - not read
+     - before the repair (flow mode): func -97.7 (SS) and -100.0 (FF), shift -18.0 (SS) and -31.0 (FF), capture +9.5 (SS) and -3.0 (FF)
+     - 0 (incremental global routes of the three sessions)
+     - 49,323, 9,893, 7,402 and 402 router violations after the first four passes, 51 after the ninth; stopped at the start of the tenth at 47 GB, 2 hours 31 minutes into the route
+     - 501.768 x 346.14 um
+     - no repaired database; the route now runs in a process of its own and stops after ten passes; the causes of run 50's 54 markers were found in the strip's M5 and M7 straps, and the final stage now clears them (see the cluster back-end record, Seventeenth pass)

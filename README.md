@@ -23,9 +23,10 @@ machine, and the cluster has no final database or `signoff` run since.
 Run 49 moved the link side of each stream port to its column's clock, which
 gives every shift phase registers of the cluster. Run 50 routed it in detail
 and had `signoff` time it (slack, clocks and electrical) before any repair
-on the routed database. Run 51's repair of that database ran, but its
-detailed route stopped three times on pins without access points and was
-cut short, so no repaired database exists yet. The RTL is frozen. The table gives the targets of the specification
+on the routed database. The repair of that database has run its sessions
+twice, but its route stopped on pins without access points in run 51 and
+ran out of the machine's memory in run 53, so no repaired database exists
+yet. The RTL is frozen. The table gives the targets of the specification
 against what has been measured, each with the run that measured it.
 
 ## Targets and results
@@ -137,16 +138,32 @@ shorts on the same nets. What stands open, in the order of the work it needs:
   the lower tiles, and `signoff` timed it without the repair. Run 51's
   repair (func, shift and capture at SS and FF) ran in 25 minutes, but its
   route on the routed database stopped with DRT-1231 three times, each
-  restart losing the passes before it (Sixteenth pass). The repair's route
-  now takes every signal wire off and routes from the global routes, as
-  run 50's route did without a stop. That route, the final stage and a
-  complete `signoff` run are still to run, about 4 hours 30 minutes in all.
+  restart losing the passes before it (Sixteenth pass). Run 53's repair
+  then routed every signal net from its global route, reached 51 router
+  violations after nine passes in 2 hours 31 minutes, and was stopped by
+  the machine's memory at 47 GB in its tenth, because the route shared its
+  process with the repair's timing data (Seventeenth pass). The route now
+  runs in a process of its own and stops after ten passes. That route, the
+  final stage and a complete `signoff` run are still to run, about 3 hours
+  30 minutes before the `signoff` run.
+- Router markers at the lower tiles. Run 50's 54 markers come from the
+  strip's supply grid, which also covers the channels. 24 of its M5 straps
+  in the channel between the rows lie within the wide-metal spacing of
+  link pin tracks, and the router bends those 60 links through the lower
+  tiles' M6 straps. Its M7 straps end at the tile edges, on tracks that
+  three nets cross the lower tiles on. The final stage now cuts those
+  straps' channel pieces and draws the bent links straight
+  (`scripts/straighten_links.py`), and moves the crossings onto clear
+  tracks (`scripts/clear_strap_ends.py`). Both have run on run 50's routed
+  database outside the flow, and not yet in it. The better mend keeps the
+  strip's straps off those tracks in the floorplan, at the next build of
+  the cluster from its floorplan.
 - Time. A `make signoff` from an empty build folder takes longer than one
   working session on this machine: the cluster takes about 71 minutes to its
   global route, 3 hours 50 minutes to route in detail on 14 threads (run
   50, 30 passes), and the
   repair's detailed route, which now routes every net again, takes about
-  as long; the cluster's `signoff` run took about 3 hours 40 minutes
+  2 hours 30 minutes (run 53, nine passes); the cluster's `signoff` run took about 3 hours 40 minutes
   in run 22. Make's stages resume from the build folder, so the run can go
   on across sessions only where the build folder outlives the session.
 - Cluster setup at SS. Run 41 read -101.5 ps on its extracted routed
@@ -199,8 +216,8 @@ shorts on the same nets. What stands open, in the order of the work it needs:
   corner, but `test_clk` drives the test controller's five registers with
   no buffer between (the clock tree stage builds no tree for it), and two
   clock pins exceed the 60 ps slew at TT (79.9 ps). The repair on the
-  routed database now puts one buffer on `test_clk` ahead of those
-  registers; it has not yet run with it.
+  routed database puts one buffer on `test_clk` ahead of those registers
+  (run 53), and no final database has it yet.
 - Cluster IR drop is an estimate (above) until `signoff`'s ir check runs on
   the repaired database with the bump feed points.
 - The shared logic is 85,049 logic cells against the 48,000 that the locked

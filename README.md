@@ -154,8 +154,10 @@ shorts on the same nets. What stands open, in the order of the work it needs:
   three nets cross the lower tiles on. The final stage now cuts those
   straps' channel pieces and draws the bent links straight
   (`scripts/straighten_links.py`), and moves the crossings onto clear
-  tracks (`scripts/clear_strap_ends.py`). Both have run on run 50's routed
-  database outside the flow, and not yet in it. The better mend keeps the
+  tracks (`scripts/clear_strap_ends.py`). On run 50's routed database,
+  outside the flow, they took the router's checker from 51 markers to none
+  in the channel between the rows; two spacing markers of one net's end at
+  tile (0,1)'s south edge stay. They have not yet run in the flow. The better mend keeps the
   strip's straps off those tracks in the floorplan, at the next build of
   the cluster from its floorplan.
 - Time. A `make signoff` from an empty build folder takes longer than one

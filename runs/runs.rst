@@ -551,3 +551,13 @@ the placement report, or of the routing stage where the row says so.
      - 49,323, 9,893, 7,402 and 402 router violations after the first four passes, 51 after the ninth; stopped at the start of the tenth at 47 GB, 2 hours 31 minutes into the route
      - 501.768 x 346.14 um
      - no repaired database; the route now runs in a process of its own and stops after ten passes; the causes of run 50's 54 markers were found in the strip's M5 and M7 straps, and the final stage now clears them (see the cluster back-end record, Seventeenth pass)
+   * - 54
+     - cluster
+     - repair on run 50's routed database through ``make`` (func, shift and capture sessions at SS and FF), its route in a process of its own (11 passes, 2 hours 13 minutes on 14 threads, peak 44.1 GB), fill, then the final stage with the route fixes and the Vt swap; ``signoff`` slack, electrical, parasitics, corners, placement, grid and lvs
+     - +12.0 (``signoff`` setup/func/SS)
+     - 0
+     - ``signoff``: every setup and hold item passes (func, shift and capture hold +14.2 at SS, +9.6 at TT, +4.0 at FF); output hold -2.6 at ``link_north0_vec_credit_out`` (shift and capture, FF)
+     - 0 (incremental global routes of the three sessions)
+     - 26 router violations after the last pass, none between the rows; the final stage straightened 57 links, cut 24 straps and moved 2 of 4 crossings; ``signoff`` lvs 1 short (VDD to ``net3994``)
+     - 501.768 x 346.14 um
+     - first repaired and routed cluster database; electrical: 42 pins over slew at SS (clock multiplexer inputs), capacitance passes; grid: 162 supply pins of 81 dont-touch tree buffers on no net; Vt swap 298 cells (see the cluster back-end record, Seventeenth pass)

@@ -558,6 +558,6 @@ the placement report, or of the routing stage where the row says so.
      - 0
      - ``signoff``: every setup and hold item passes (func, shift and capture hold +14.2 at SS, +9.6 at TT, +4.0 at FF); output hold -2.6 at ``link_north0_vec_credit_out`` (shift and capture, FF)
      - 0 (incremental global routes of the three sessions)
-     - 26 router violations after the last pass, none between the rows; the final stage straightened 57 links, cut 24 straps and moved 2 of 4 crossings; ``signoff`` lvs 1 short (VDD to ``net3994``)
+     - 26 router violations after the last pass, none between the rows; the final stage straightened 57 links, cut 24 straps and moved 2 of 4 crossings; ``signoff`` routing 20 markers and 1 short, lvs 1 short (VDD to ``net3994``)
      - 501.768 x 346.14 um
-     - first repaired and routed cluster database; electrical: 42 pins over slew at SS (clock multiplexer inputs), capacitance passes; grid: 162 supply pins of 81 dont-touch tree buffers on no net; Vt swap 298 cells (see the cluster back-end record, Seventeenth pass)
+     - first repaired and routed cluster database; electrical: 42 pins over slew at SS (clock multiplexer inputs), capacitance passes; grid: 162 supply pins of 81 dont-touch tree buffers on no net; Vt swap 298 cells; flat check: scan enable in capture setup +2,188.1 ps (SS) and +3,053.3 ps (FF), hold -30.5 ps at FF in shift and capture at tile (0,3)'s east input, func setup -2.6 ps and hold -19.2 ps at SS (see the cluster back-end record, Seventeenth pass)

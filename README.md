@@ -51,14 +51,14 @@ its third, unless the row names a later run.
 | static IR drop, functional | 3% per rail at 1.25 times the workload's power, both levels together | estimate only: the redesigned cluster grid reads 1.28% (VDD) and 1.27% (VSS) grid-only with the tiles' measured power raised by 1.25 and fed from the bumps, 1.72% and 1.73% with the tile's drop; the grid of runs 22 and 23 read 4.32% and 4.77% in the same estimate; not yet judged by `signoff` ir with the bump feed points on a routed database | `make ir-grid-cluster`, `runs/cluster_grid_drop.rst`, `runs/ir_drop.rst` |
 | static IR drop, shift | 3% per rail, every chain toggling | 0.473% (VDD) and 0.516% (VSS): cluster 0.399% and 0.446%, tile 0.074% and 0.070% | run 23 `check_shift_ir` of the cluster, with the tile's own check |
 | static IR drop, tile share | 0.4% at the workload's power | 0.365% on the worst rail at 40.59 mW, so 0.035% in hand | run 52 `signoff` ir of the tile |
-| scan enable in capture | from its sampling register to every SE pin within the 5 ns before the next phase edge, at SS and FF | flat on run 50's routed and extracted wires: 58,203 SE pins, setup +2,236.5 ps (SS) and +3,108.0 ps (FF), hold +4,372.9 and +4,626.3 ps; `signoff` capture passes setup at SS and FF | `check_flat_timing` by hand, `runs/cluster_back_end.rst` (Fifteenth pass) |
+| scan enable in capture | from its sampling register to every SE pin within the 5 ns before the next phase edge, at SS and FF | flat on run 54's repaired, routed and extracted wires: 58,203 SE pins, setup +2,188.1 ps (SS) and +3,053.3 ps (FF), hold +4,376.3 and +4,626.8 ps; `signoff` capture passes setup at SS and FF | `make checks-flat`, `runs/cluster_back_end.rst` (Seventeenth pass) |
 | scan chains | 16, balanced within 5%, lockup latches | tile 8 chains of 478 to 479; cluster 16 of 3,604 to 3,605, with 474 lockup latches where chains change clock (run 49) | `stitch_scan`, `check_floorplan` |
 | test-mode hold, cluster | clean in shift at SS and FF | `signoff` on the repaired, routed cluster: shift and capture hold +14.2 ps at SS and +4.0 ps at FF; output hold -2.6 ps at FF at one link output (`link_north0_vec_credit_out`, driven from tile (1,0)); the link inputs on phases 1 to 3 pass (run 48: -423.8 ps at SS and -339.3 ps at FF there) | run 54, `runs/cluster_back_end.rst` (Seventeenth pass) |
 | shift simulation | every chain on the final netlist | tile passes (3,961 bits, 3,831 registers); cluster passes (57,937 bits at `scan_out`, 57,679 registers at the mid-run probe), also on run 49's stitched netlist before its tree | `tests/scan/run_scan.py` |
 | four-state reset check | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, in CI | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 caught | tile 30 and 20, cluster 27 and 19 | `runs/bench_and_mutants.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks, run 52); cluster: run 22, SIGNOFF FAIL with 14 checks passed, lvs failed and 10 open; run 54 judged by parts (slack, electrical, parasitics, corners, placement, grid, lvs), misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks, run 52); cluster: run 22, SIGNOFF FAIL with 14 checks passed, lvs failed and 10 open; run 54 judged by parts (slack, electrical, parasitics, corners, placement, grid, lvs, routing), misses in `signoff/pending` | `signoff run --record`, `runs/signoff.csv` |
 
 ## Documents
 
@@ -119,9 +119,10 @@ Every miss of the cluster's `signoff` run and own checks stands in
 `signoff/pending` with its figure. The cluster's last complete `signoff`
 run is run 22's, whose detailed route ended after one pass. Run 54's
 repaired and routed database was judged for slack, electrical, parasitics,
-corners, placement, grid and lvs: every setup and hold item passes, and
-output hold at one link port, slew at the clock multiplexers' inputs, 81
-tree buffers' supply pins and one short stand open. What stands open, in
+corners, placement, grid, lvs and routing: every setup and hold item
+passes, and output hold at one link port, slew at the clock multiplexers'
+inputs, 81 tree buffers' supply pins, 20 router markers and one short
+stand open. What stands open, in
 the order of the work it needs:
 
 - Repair and sign-off of the routed cluster. Run 41's detailed route ended
@@ -198,10 +199,10 @@ the order of the work it needs:
   `signoff/pending` under its own items. The flow still keeps hold repair
   off the edge link inputs, whose functional setup has 8 ps to spare. The
   flat timing check, which times the tile registers themselves and counts
-  the phase budgets from them too, reads -30.0 ps of hold at FF at tile
-  (0,3)'s east input on run 50 and stays listed in `signoff/pending`.
+  the phase budgets from them too, reads -30.5 ps of hold at FF at tile
+  (0,3)'s east input on run 54 and stays listed in `signoff/pending`.
 - Scan enable. Its net is buffered as a chain of 43 cells, not as a tree.
-  It keeps 2,236.5 ps of its 5 ns window at SS on run 50's routed wires. The flat
+  It keeps 2,188.1 ps of its 5 ns window at SS on run 54's routed wires. The flat
   check's scan-enable report was seen to fail on a tile whose `scan_en` net
   was made slow, by hand on that estimate; `make checks-bad` does not run
   that case, because it needs the cluster's final database.
